@@ -140,10 +140,21 @@ $(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/stamps/cts
 # Global and detailed routing with antenna repair, on eight threads
 # The routing stage writes its record to runs/dst_engine and fails on any
 # violation that the router leaves.
-$(ENGINE_BUILD)/stamps/route: $(ENGINE_BUILD)/4_cts.odb FORCE
+# Clock pins buffered on global-route wire lengths
+$(ENGINE_BUILD)/stamps/clock_slew: $(ENGINE_BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments route_threads \
+		clock_slew_limit clock_slew_buffer \
+		-- $(ENGINE_BUILD)/4_cts.odb flow/dst_engine/clock_slew.tcl \
+		flow/common/platform.tcl flow/common/corners.tcl $(ENGINE_SDC)
+
+$(ENGINE_BUILD)/4_clock_slew.odb: $(ENGINE_BUILD)/stamps/clock_slew
+	$(call run_logged,$(ENGINE_ENV) $(OPENROAD_RUN) flow/dst_engine/clock_slew.tcl,$(ENGINE_BUILD)/logs/4_clock_slew.log,engine clock pin buffering)
+
+$(ENGINE_BUILD)/stamps/route: $(ENGINE_BUILD)/4_clock_slew.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments antenna_diode \
-		antenna_route_rounds route_threads route_iterations route_slack_limit setup_margin hold_margin hold_delay_cells \
-		-- $(ENGINE_BUILD)/4_cts.odb flow/dst_engine/route.tcl flow/dst_engine/summary.tcl \
+		antenna_route_rounds route_threads route_iterations route_slack_limit setup_margin hold_margin route_hold_margin \
+		clock_slew_limit hold_delay_cells \
+		-- $(ENGINE_BUILD)/4_clock_slew.odb flow/dst_engine/route.tcl flow/dst_engine/summary.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl flow/common/reports.tcl flow/common/checks.tcl $(ENGINE_SDC)
 
 $(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/stamps/route

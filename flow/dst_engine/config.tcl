@@ -77,6 +77,16 @@ set route_threads 8
 set route_iterations 64
 set route_slack_limit 0.1
 
+# Hold repair before detailed routing, in ns
+# Extraction took 0.07 to 0.12 ns of hold from the global-route estimate at
+# the banks' data inputs and the chains' first flops, so the margin covers it.
+set route_hold_margin 0.15
+
+# Clock pins slower than this at the slow corner on global-route wires get a
+# buffer beside them. The limit is 150 ps at the typical corner.
+set clock_slew_limit 0.16
+set clock_slew_buffer sg13g2_buf_8
+
 # Fill
 # Plain fill only, because the kit's decap cells break Metal1 spacing
 # (M1.b) beside routed wires.

@@ -9,7 +9,7 @@ source flow/dst_engine/summary.tcl
 set_thread_count $route_threads
 
 set ::clock_tree_built 1
-read_db $build_dir/4_cts.odb
+read_db $build_dir/4_clock_slew.odb
 read_libraries $macros {slow fast}
 read_sdc $sdc_func
 set_corner_rc {slow fast}
@@ -36,10 +36,20 @@ estimate_parasitics -global_routing
 foreach line [summary_lines {slow fast} clk_core] {
     puts "route: before repair $line"
 }
+
+# Count the clock pins that the routed wires still leave slow
+set slow_clock_pins 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
+        puts "route: clock pin [get_full_name $pin] at [format %.3f [get_property $pin slew_max_rise]] ns"
+        incr slow_clock_pins
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement
@@ -144,6 +154,7 @@ puts $record ""
 puts $record [format "%-34s %9d" "global route overflow" $overflow]
 puts $record [format "%-34s %9d um" "global route wirelength" $global_wirelength]
 puts $record [format "%-34s %9d um" "routed wirelength" $wirelength]
+puts $record [format "%-34s %9d" "clock pins over $clock_slew_limit ns" $slow_clock_pins]
 puts $record [format "%-34s %9d" "router violations" $violations]
 puts $record [format "%-34s %9d" "antenna rounds after routing" $antenna_rounds]
 puts $record [format "%-34s %9d" "nets breaking antenna rules" $antenna_count]
