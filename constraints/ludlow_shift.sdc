@@ -46,8 +46,18 @@ set_load 10.0 [all_outputs]
 set scan_inputs [all_inputs -no_clocks]
 set_input_delay -clock clk_scan -max 20.0 $scan_inputs
 set_input_delay -clock clk_scan -min 2.0 $scan_inputs
-set_output_delay -clock clk_scan -max 20.0 [all_outputs]
-set_output_delay -clock clk_scan -min 0.0 [all_outputs]
+set shift_outputs [get_ports {DSD[*] DSDCLK SREADY IRQ LOCK}]
+set_output_delay -clock clk_scan -max 20.0 $shift_outputs
+set_output_delay -clock clk_scan -min 0.0 $shift_outputs
+
+# MISO changes on SCLK's falling edge, which the SCLK side's test mux makes
+# REFCLK's falling edge in this mode, so its budget counts from that edge.
+set_output_delay -clock clk_scan -clock_fall -max 20.0 [get_ports MISO]
+set_output_delay -clock clk_scan -clock_fall -min 0.0 [get_ports MISO]
+
+# CS_N enables MISO's driver straight through, so that path keeps the whole
+# scan period from CS_N's change that a rising-edge budget gives it.
+set_max_delay $scan_period -from [get_ports CS_N] -to [get_ports MISO]
 
 # LOCK from the PLL
 # The PLL is held in reset, but LOCK still reaches its two synchronizers.

@@ -70,7 +70,7 @@ proc read_chip_liberty {corners} {
 # Core box
 # The box is resized at RTL freeze, so every position below counts from its
 # lower left corner and only this line sets its size.
-set ::core_size {2100.0 2000.0}
+set ::core_size {2230.0 2124.0}
 
 # Pad ring
 # Bond pads sit between the seal ring space and the pads, as on the platform.
@@ -171,11 +171,35 @@ set ::grid_layers {TopMetal1 TopMetal2}
 
 # Constraints
 set ::sdc_func constraints/ludlow_func.sdc
+set ::sdc_shift constraints/ludlow_shift.sdc
 
 # Scan
 # Flops become scan flops at the floorplan, before the power grid, and the
-# four chains are stitched after placement.
+# four chains are stitched after placement, each from its SDATA pad through
+# the chip's flops into the partition. Domains are visited in the order
+# given, each with its rank.
 set ::scan_chains 4
+set ::scan_strip_rows 4
+set ::partition_instance u_decode.u_engine
+
+# Chain 0 takes every REFCLK and SCLK flop, in this order of domains, and
+# then core flops to its share. Each later domain starts at its head flop,
+# whose scan input the functional constraints cut.
+set ::scan_domain_order {clk_ref clk_spi clk_core}
+set ::scan_domain_heads {clk_spi u_spi.reading_reg clk_core u_regs.irq_reg}
+
+# Chains 1 to 3 start from their SDATA pads, which the functional mode times
+# on REFCLK, at these core head flops in the corridor
+set ::scan_chain_heads {1 u_clocks.stream_read_hold_reg 2 u_clocks.stream_clear_reg 3 u_clocks.decode_clear_reg}
+
+# Clock select
+# The core clock's select cells sit in a row at the notch's inner corner,
+# beside the PLL output and outside the keep-out, where the core tree starts.
+set ::clock_select_cells {
+    u_clocks.u_mux.u_pll_test_mux u_clocks.u_mux.u_pll_gate u_clocks.u_mux.u_ref_gate
+    u_clocks.u_mux.u_clock_or u_clocks.u_mux.u_test_mux
+}
+set ::clock_select_origin {344.0 286.0}
 
 # Placement
 # Setup repair takes twenty passes. With five it left the ring's request
@@ -187,3 +211,42 @@ set ::repair_passes 20
 # the SDC, OpenSTA stops on an assertion in its required-time search during
 # the placer's timing passes.
 set ::global_place_args {}
+
+# Clock trees
+# Leaves and roots stay within the kit's fanout limit of 8. Distances are in um.
+set ::cts_root_buffer sg13g2_buf_16
+set ::cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set ::cts_cluster_size 8
+set ::cts_cluster_diameter 60
+set ::cts_buffer_distance 100
+
+# In shift the REFCLK and SCLK registers are delayed at their tree heads
+# (driver pins) to meet the core registers within the tolerance, in ns
+set ::shift_balance_heads {clk_ref ref_register_clock_buffer/X clk_spi u_spi.u_sclk_test_mux/X}
+set ::shift_balance_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set ::shift_balance_tolerance 0.25
+set ::shift_balance_steps 8
+
+# Timing repair after the trees, in ns
+set ::setup_margin 0.05
+set ::hold_margin 0.05
+set ::hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Routing
+# The chip's low layers are less crowded than the partition's, whose shares
+# of tracks kept back for detailed routing it takes.
+set ::route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.10 Metal5 0.10}
+set ::antenna_diode sg13g2_antennanp
+set ::antenna_route_rounds 3
+set ::route_threads 8
+set ::route_iterations 64
+set ::route_slack_limit 0.1
+
+# Hold repair before detailed routing, in ns, with the margin that the
+# partition's extracted wires showed it needs
+set ::route_hold_margin 0.15
+
+# Fill
+# Plain fill only, because the kit's decap cells break Metal1 spacing
+# (M1.b) beside routed wires.
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -20,7 +20,12 @@ endif
 PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,slow typ fast,$(PARTITION_LIB_STEM)$(corner).lib)
 CHIP_ENV := LEVEL_CONFIG=$(CHIP_CONFIG) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_STEM=$(PARTITION_LIB_STEM)
 
-.PHONY: chip-synth chip-views chip-floorplan chip-pdn chip-place chip-pictures chip-check chip-check-fault chip-early ci-chip
+chip-scan: $(CHIP_BUILD)/3_scan.odb
+chip-cts: $(CHIP_BUILD)/4_cts.odb
+chip-route: $(CHIP_BUILD)/5_route.odb
+chip-finish: $(CHIP_BUILD)/6_final.odb
+
+.PHONY: chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-pictures chip-check chip-check-fault chip-early ci-chip
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-views: $(PARTITION_VIEWS)
 chip-floorplan: $(CHIP_BUILD)/2_1_floorplan.odb
@@ -79,6 +84,52 @@ $(CHIP_BUILD)/stamps/place: $(CHIP_BUILD)/2_2_pdn.odb FORCE
 
 $(CHIP_BUILD)/3_place.odb: $(CHIP_BUILD)/stamps/place
 	$(call run_logged,$(CHIP_ENV) $(OPENROAD_RUN) flow/ludlow/place.tcl,$(CHIP_BUILD)/logs/3_place.log,chip placement)
+
+# Scan chains stitched by placement, with the chain list for the shift bench
+$(CHIP_BUILD)/stamps/scan: $(CHIP_BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func scan_chains scan_strip_rows scan_domain_order scan_domain_heads scan_chain_heads partition_instance \
+		-- $(CHIP_BUILD)/3_place.odb flow/ludlow/scan.tcl $(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl \
+		$(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
+
+$(CHIP_BUILD)/3_scan.odb: $(CHIP_BUILD)/stamps/scan
+	$(call run_logged,$(CHIP_ENV) $(OPENROAD_RUN) flow/ludlow/scan.tcl,$(CHIP_BUILD)/logs/3_scan.log,chip scan stitching)
+
+# Clock trees with functional repair at both corners, then shift-mode hold repair
+$(CHIP_BUILD)/stamps/cts: $(CHIP_BUILD)/3_scan.odb FORCE
+	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift cts_root_buffer cts_buffers cts_cluster_size \
+		cts_cluster_diameter cts_buffer_distance setup_margin hold_margin hold_delay_cells partition_instance \
+		refclk_pad shift_balance_heads shift_balance_cells shift_balance_tolerance shift_balance_steps \
+		-- $(CHIP_BUILD)/3_scan.odb flow/ludlow/cts.tcl flow/ludlow/shift_hold.tcl flow/dst_engine/summary.tcl \
+		$(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
+
+$(CHIP_BUILD)/4_cts.odb: $(CHIP_BUILD)/stamps/cts
+	$(call run_logged,$(CHIP_ENV) $(OPENROAD_RUN) flow/ludlow/cts.tcl,$(CHIP_BUILD)/logs/4_1_cts.log,chip clock trees)
+	$(call run_logged,$(CHIP_ENV) $(OPENROAD_RUN) flow/ludlow/shift_hold.tcl,$(CHIP_BUILD)/logs/4_2_shift_hold.log,chip shift hold repair)
+
+# Global and detailed routing with antenna repair, on eight threads
+# The routing stage writes its record to runs/ludlow and fails on any
+# violation that the router leaves.
+$(CHIP_BUILD)/stamps/route: $(CHIP_BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func route_adjustments antenna_diode antenna_route_rounds \
+		route_threads route_iterations route_slack_limit setup_margin route_hold_margin hold_delay_cells \
+		partition_instance \
+		-- $(CHIP_BUILD)/4_cts.odb flow/ludlow/route.tcl flow/dst_engine/summary.tcl \
+		$(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
+
+$(CHIP_BUILD)/5_route.odb: $(CHIP_BUILD)/stamps/route
+	$(call run_logged,$(CHIP_ENV) $(OPENROAD_RUN) flow/ludlow/route.tcl,$(CHIP_BUILD)/logs/5_route.log,chip routing)
+
+# Fill, final database, DEF and netlist
+$(CHIP_BUILD)/stamps/finish: $(CHIP_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func fill_cells \
+		-- $(CHIP_BUILD)/5_route.odb flow/ludlow/finish.tcl $(CHIP_CONFIG) $(CHIP_COMMON) \
+		flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
+
+$(CHIP_BUILD)/6_final.odb: $(CHIP_BUILD)/stamps/finish
+	$(call run_logged,$(CHIP_ENV) $(OPENROAD_RUN) flow/ludlow/finish.tcl,$(CHIP_BUILD)/logs/6_final.log,chip finish)
+
+$(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v: $(CHIP_BUILD)/6_final.odb
+	@test -f $@
 
 # Pictures of the placed chip for the run records
 chip-pictures: $(CHIP_BUILD)/3_place.odb

@@ -13,6 +13,37 @@ set_corner_rc slow
 set_dont_use $::place_dont_use
 set_dont_use [get_lib_cells */sg13g2_IOPad*]
 
+# Fix the core clock's select beside the PLL output
+# The cells go in a row on the site grid, and FIRM keeps both placers off them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+lassign $::clock_select_origin x y
+set x [expr {[$core xMin] + round($x * $dbu / [$site getWidth]) * [$site getWidth]}]
+set y [expr {[$core yMin] + round($y * $dbu / [$site getHeight]) * [$site getHeight]}]
+set orient ""
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set box [$row getBBox]
+    if {$row_y == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+        set orient [$row getOrient]
+    }
+}
+if {$orient eq ""} {
+    error "place: no row at the clock select's place $::clock_select_origin"
+}
+foreach name $::clock_select_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "place: no clock select cell $name"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
 # Place the cells around the fixed macros and pads
 global_placement -density $::place_density {*}$::global_place_args
 

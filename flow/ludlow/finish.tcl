@@ -1,0 +1,29 @@
+# Ludlow fill and final database
+
+source $::env(LEVEL_CONFIG)
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+set_thread_count $::threads
+
+set ::clock_tree_built 1
+read_db $::build_dir/5_route.odb
+read_chip_liberty {slow fast}
+read_sdc $::sdc_func
+set_corner_rc {slow fast}
+
+# Fill the rows and connect the fill's supplies
+filler_placement $::fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Write the final database, its DEF and the netlist without fill
+write_db $::build_dir/6_final.odb
+write_def $::build_dir/6_final.def
+write_verilog -remove_cells $::fill_cells $::build_dir/6_final.v
+
+# Check the constraints on the final netlist
+read_sdc_strictly $::sdc_func
+check_constrained
+puts "finish: [llength [[ord::get_db_block] getInsts]] instances with fill"

@@ -1,0 +1,207 @@
+# Ludlow routing
+
+source $::env(LEVEL_CONFIG)
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+source flow/common/reports.tcl
+source flow/common/checks.tcl
+source flow/dst_engine/summary.tcl
+set_thread_count $::route_threads
+
+set ::clock_tree_built 1
+read_db $::build_dir/4_cts.odb
+read_chip_liberty {slow fast}
+read_sdc $::sdc_func
+set_corner_rc {slow fast}
+set_dont_use $::place_dont_use
+set_dont_use [get_lib_cells */sg13g2_IOPad*]
+file mkdir $::build_dir/reports
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::antenna_diode]
+
+# Put a diode beside a pin, for legalization to settle
+proc add_diode {net iterm} {
+    set name "partition_diode$::diode_count"
+    incr ::diode_count
+    set diode [odb::dbInst_create $::block $::diode_master $name]
+    set pin_box [$iterm getBBox]
+    $diode setLocation [$pin_box xMin] [$pin_box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+
+# Guard the partition's edge against antenna charge
+# The partition's abstract has no antenna values, so the router cannot see
+# the gates behind its inputs or judge the nets that it drives. Each input
+# gets a diode beside its pin, and each gate that the partition drives a
+# diode beside that gate.
+set ::diode_count 0
+set partition [$block findInst $::partition_instance]
+foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    if {[$iterm isInputSignal]} {
+        add_diode $net $iterm
+    } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [$load getInst] ne $partition} {
+                add_diode $net $load
+            }
+        }
+    }
+}
+detailed_placement
+global_connect
+puts "route: $::diode_count diodes at the partition's edge"
+
+# Route signals and clocks on Metal2 to Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally, stopping on any overflow
+utl::teeStringBegin
+global_route -verbose -congestion_report_file $::build_dir/reports/5_1_global_route_congestion.rpt
+set route_log [utl::teeStringEnd]
+regexp {Total wirelength: (\d+) um} $route_log -> global_wirelength
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+
+# Repair what the routed wires cost, then route the changes again
+estimate_parasitics -global_routing
+foreach line [summary_lines {slow fast} clk_core] {
+    puts "route: before repair $line"
+}
+repair_design
+repair_timing -setup -setup_margin $::setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+unset_dont_use $::hold_delay_cells
+repair_timing -hold -hold_margin $::route_hold_margin
+set_dont_use $::hold_delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::build_dir/reports/5_1_global_route_repair.rpt
+
+# Protect gates from antenna charge
+# Diodes go on nets within 30% of a limit, because rerouting around the
+# diodes can lengthen them.
+repair_antennas $::antenna_diode -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Hold detailed routing until global-route timing is close
+estimate_parasitics -global_routing
+set global_lines [summary_lines {slow fast} clk_core]
+foreach line $global_lines {
+    puts "route: global route $line"
+}
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$worst_setup < -$::route_slack_limit || $worst_hold < -$::route_slack_limit} {
+    error "route: global-route slack is beyond $::route_slack_limit ns, so detailed routing would not close"
+}
+
+# Route in detail
+utl::teeStringBegin
+detailed_route -output_drc $::build_dir/reports/5_route_drc.rpt \
+    -droute_end_iter $::route_iterations -verbose 1
+set route_log [utl::teeStringEnd]
+
+# Protect what detailed routing lengthened, then route those nets again
+proc antenna_nets {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set log [utl::teeStringEnd]
+    set count 0
+    regexp {Found (\d+) net violations} $log -> count
+    return $count
+}
+set antenna_rounds 0
+while {[antenna_nets $::build_dir/reports/5_route_antenna.rpt] > 0 && $antenna_rounds < $::antenna_route_rounds} {
+    repair_antennas $::antenna_diode -iterations 5 -ratio_margin 30
+    detailed_placement
+    global_connect
+    utl::teeStringBegin
+    detailed_route -output_drc $::build_dir/reports/5_route_drc.rpt \
+        -droute_end_iter $::route_iterations -verbose 1
+    set route_log [utl::teeStringEnd]
+    incr antenna_rounds
+}
+set antenna_count [antenna_nets $::build_dir/reports/5_route_antenna.rpt]
+check_placement -verbose
+check_supply_pins
+
+# Write the database and DEF before extraction, which drops the router's patches
+write_db $::build_dir/5_route.db.tmp
+write_def $::build_dir/5_route.def
+
+# Count what is left
+set violations 0
+if {[file exists $::build_dir/reports/5_route_drc.rpt]} {
+    set handle [open $::build_dir/reports/5_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+set wirelength 0
+regexp {Total wire length = (\d+) um} $route_log -> wirelength
+
+# Extract and report at both corners
+# The kit's rules are nominal, so each corner's capacitance scale goes into
+# its copy's capacitance unit, as sign-off applies it.
+set rcx_rules $::platform_dir/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::build_dir/5_route.spef
+set handle [open $::build_dir/5_route.spef]
+set spef [read $handle]
+close $handle
+foreach corner {slow fast} {
+    set scale [lindex $::corner_views($corner) 2]
+    set handle [open $::build_dir/5_route_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $handle
+    read_spef -corner $corner $::build_dir/5_route_$corner.spef
+}
+write_timing_report $::build_dir/reports/5_route_timing.rpt \
+    "ludlow routed, slow and fast corners, functional constraints, extracted parasitics" 20
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the record
+set record [open runs/ludlow/route.txt w]
+puts $record "Ludlow routing"
+puts $record "Generated by flow/ludlow/route.tcl (make chip-route). Do not edit."
+puts $record ""
+puts $record "Signals and clocks on Metal2 to Metal5, tracks on the cells' pin grid."
+puts $record "Share of tracks kept back for detailed routing: [join [lmap {layer value} $::route_adjustments {format "%s %.2f" $layer $value}] {, }]."
+puts $record "Antenna diodes ($::antenna_diode) go on nets within 30% of a limit, and at the partition's edge."
+puts $record ""
+puts $record [format "%-34s %9d" "diodes at the partition's edge" $::diode_count]
+puts $record [format "%-34s %9d" "global route overflow" $overflow]
+puts $record [format "%-34s %9d um" "global route wirelength" $global_wirelength]
+puts $record [format "%-34s %9d um" "routed wirelength" $wirelength]
+puts $record [format "%-34s %9d" "router violations" $violations]
+puts $record [format "%-34s %9d" "antenna rounds after routing" $antenna_rounds]
+puts $record [format "%-34s %9d" "nets breaking antenna rules" $antenna_count]
+puts $record ""
+puts $record "Global-route parasitics, in ns"
+foreach line $global_lines {
+    puts $record $line
+}
+puts $record ""
+puts $record "Extracted parasitics, capacitance scaled for each corner, in ns"
+foreach line [summary_lines {slow fast} clk_core] {
+    puts $record $line
+}
+close $record
+
+if {$violations > 0 || $antenna_count > 0} {
+    error "route: $violations router violations and $antenna_count antenna nets left, see $::build_dir/reports"
+}
+
+# Keep the database only for a clean route
+file rename -force $::build_dir/5_route.db.tmp $::build_dir/5_route.odb

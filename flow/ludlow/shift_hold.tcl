@@ -1,0 +1,113 @@
+# Ludlow shift-mode hold repair
+
+source $::env(LEVEL_CONFIG)
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+source flow/common/reports.tcl
+source flow/common/checks.tcl
+set_thread_count $::threads
+
+# Read the shift constraints on the built trees
+# In shift every domain runs on REFCLK through its own tree, so the links
+# between domains, in the chains and in the logic, need hold repair that
+# the functional constraints never ask for.
+set ::clock_tree_built 1
+read_db $::build_dir/4_1_cts.odb
+read_chip_liberty {slow fast}
+read_sdc $::sdc_shift
+set_corner_rc {slow fast}
+set_dont_use $::place_dont_use
+set_dont_use [get_lib_cells */sg13g2_IOPad*]
+
+# Read which clock each register has in the functional mode
+set domain_of [dict create]
+set handle [open $::build_dir/clock_registers.txt]
+foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2} {
+        dict set domain_of [lindex $line 1] [lindex $line 0]
+    }
+}
+close $handle
+
+# Mean shift latency of each functional domain's registers at the slow corner
+source /opt/signoff/sdc.tcl
+proc domain_means {} {
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_scan] {
+        set name [get_full_name $pin]
+        if {![dict exists $::domain_of $name] || ![dict exists $corners slow]} {
+            continue
+        }
+        set domain [dict get $::domain_of $name]
+        dict incr counts $domain
+        if {![dict exists $sums $domain]} {
+            dict set sums $domain 0.0
+        }
+        dict set sums $domain [expr {[dict get $sums $domain] + [dict get $corners slow] * 1e9}]
+    }
+    return [dict map {domain sum} $sums {expr {$sum / [dict get $counts $domain]}}]
+}
+
+# Delay the REFCLK and SCLK trees to meet the core tree
+# Each gets delay cells at its head until its registers' mean latency is
+# within the tolerance of the core registers' mean.
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set delay_count 0
+dict for {domain head} $::shift_balance_heads {
+    for {set step 0} {$step < $::shift_balance_steps} {incr step} {
+        set means [domain_means]
+        set short [expr {[dict get $means clk_core] - [dict get $means $domain]}]
+        puts [format "shift hold: %s registers %.3f ns, core %.3f ns" $domain [dict get $means $domain] [dict get $means clk_core]]
+        if {$short < $::shift_balance_tolerance} {
+            break
+        }
+        set cell [expr {$short > 3 * $::shift_balance_tolerance ? [lindex $::shift_balance_cells 1] : [lindex $::shift_balance_cells 0]}]
+        lassign [split $head /] inst_name pin_name
+        set driver [[$block findInst $inst_name] findITerm $pin_name]
+        set net [$driver getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "shift_balance_delay$delay_count"]
+        set delayed [odb::dbNet_create $block "shift_balance_net$delay_count"]
+        $delayed setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+        }
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $delayed
+        set box [[$driver getInst] getBBox]
+        $delay setLocation [$box xMax] [$box yMin]
+        $delay setPlacementStatus PLACED
+        set head "shift_balance_delay$delay_count/X"
+        incr delay_count
+        estimate_parasitics -placement
+    }
+}
+puts "shift hold: $delay_count delay cells at the REFCLK and SCLK tree heads"
+detailed_placement
+estimate_parasitics -placement
+
+# Repair hold at both corners
+report_worst_slack -min
+unset_dont_use $::hold_delay_cells
+repair_timing -hold -hold_margin $::hold_margin
+set_dont_use $::hold_delay_cells
+
+# Legalize and check
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+write_timing_report $::build_dir/reports/4_cts_shift_timing.rpt \
+    "ludlow with its clock trees, slow and fast corners, shift constraints, placement parasitics" 20
+
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 > $::build_dir/reports/4_cts_shift_hold.rpt
+
+write_db $::build_dir/4_cts.odb
