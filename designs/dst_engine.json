@@ -78,7 +78,7 @@
       "+test=reset_decode +samples=1000",
       "+test=reset_output +samples=1000",
       "+test=reset_chip +samples=1000",
-      "+test=lost_sframe +samples=1000",
+      "+test=lost_sframe +samples=5000",
       "+test=ring_full +samples=4500",
       "+test=decode_error +samples=500",
       "+test=lock_loss +pll_unlock_ns=300000",

@@ -69,3 +69,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops at the floorplan and the chains are stitched after placement"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "engine_adder_tree"
+text = ["lower = group_taps(group) < 7", "if (s < lower)"]
+reason = "tap_of is a constant function called only to elaborate the tree. At TAPS = 49 every bank group has 14 or 7 taps, so lower is always 7 and s is always below it"

@@ -159,3 +159,14 @@ patch = "tests/faults/bitbuf_keepout.patch"
 command = "openroad -no_init -exit -python flow/check/floorplan_check.py --chip build/ludlow/3_place.odb --partition build/dst_engine/3_place.odb --chip-config flow/ludlow/config.tcl --partition-config flow/dst_engine/config.tcl"
 says = "enters the PLL keep-out"
 needs = ["build/ludlow/3_place.odb", "build/dst_engine/3_place.odb"]
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "engine_adder_tree"
+text = ["lower = group_taps(group) < 7", "if (s < lower)"]
+reason = "tap_of is a constant function called only to elaborate the tree. At TAPS = 49 every bank group has 14 or 7 taps, so lower is always 7 and s is always below it"
+
+[[coverage.exclude]]
+module = "frame_parser"
+text = ["if ({2'b00, position} < taps)"]
+reason = "decode_path ties taps to 49 and banks_m1 to 6, so position counts 0 to 48 within a chunk and is always below taps"

@@ -62,6 +62,10 @@ module dsd_checker (
   realtime idle_since;
   bit idle_reported;
 
+  // Lines held low while DSDCLK is stopped. DSD[3:0] carry the scan outputs in
+  // test mode, so a test-mode phase clears their bits.
+  logic [5:0] idle_mask;
+
   initial begin
     expected_count = 0;
     period_ns = 0.0;
@@ -88,6 +92,7 @@ module dsd_checker (
     low_valid = 1'b0;
     idle_since = -1.0;
     idle_reported = 1'b0;
+    idle_mask = 6'h3f;
   end
 
   function automatic real dsd_period();
@@ -359,7 +364,7 @@ module dsd_checker (
       end
     end
 
-    if (running || (dsdclk === 1'b0 && dsd === 6'h00)) begin
+    if (running || (dsdclk === 1'b0 && (dsd & idle_mask) === 6'h00)) begin
       idle_since = -1.0;
     end else if (idle_since < 0.0) begin
       idle_since = $realtime;

@@ -449,6 +449,8 @@ module ludlow_tb;
     expect_reg(REG_IRQ_ENABLE, 8'h15, 8'hff, "IRQ_ENABLE");
     spi.write(REG_OUT_START, 8'ha0);
     expect_reg(REG_OUT_START, 8'ha0, 8'hff, "OUT_START");
+    spi.write(REG_OUT_START, 8'hff);
+    expect_reg(REG_OUT_START, 8'hff, 8'hff, "OUT_START above 160");
 
     // Burst write over SOFT_RESET, PLL_DIV, STATUS (read-only) and IRQ_ENABLE
     spi.write_data[0] = 8'h00;
@@ -747,6 +749,36 @@ module ludlow_tb;
       #1000.0;
   endtask
 
+  // Pins that stay low in test mode while the registers hold their reset
+  // values, except DSD[3:0], which carry the scan outputs
+  task automatic check_test_pins(input string what);
+    if (SREADY !== 1'b0 || IRQ !== 1'b0 || LOCK !== 1'b0 || DSDCLK !== 1'b0 || DSD[5:4] !== 2'b00)
+      fail($sformatf("%s: SREADY %b, IRQ %b, LOCK %b, DSDCLK %b, DSD[5:4] %b", what, SREADY, IRQ, LOCK,
+                     DSDCLK, DSD[5:4]));
+    if (MISO !== 1'b1)
+      fail($sformatf("%s: MISO driven while CS_N is high", what));
+  endtask
+
+  // TEST_MODE rises and falls while RST_N is low. In between, RST_N is
+  // released for 5 us as for a shift with SCAN_EN low, and the core runs on
+  // REFCLK with the PLL held in reset.
+  task automatic test_mode_phase();
+    dsd_check.idle_mask = 6'h30;
+    test_mode = 1'b1;
+    note("TEST_MODE high");
+    wait_ns(500.0);
+    check_test_pins("test mode in reset");
+    rst_n = 1'b1;
+    wait_ns(5000.0);
+    check_test_pins("test mode with RST_N high");
+    rst_n = 1'b0;
+    wait_ns(500.0);
+    test_mode = 1'b0;
+    note("TEST_MODE low");
+    wait_ns(500.0);
+    dsd_check.idle_mask = 6'h3f;
+  endtask
+
   task automatic run_reset_chip();
     int frame2;
     int starts;
@@ -771,6 +803,7 @@ module ludlow_tb;
     if (SREADY !== 1'b0 || DSDCLK !== 1'b0 || DSD !== 6'h00 || IRQ !== 1'b0)
       fail($sformatf("in reset: SREADY %b, DSDCLK %b, DSD 0x%02x, IRQ %b", SREADY, DSDCLK, DSD, IRQ));
     source.ready_must_be_low = 1'b1;
+    test_mode_phase();
 
     // Offer frame 1's last seven bytes first, which the ring drops
     source.jump(frame2 - 7);
@@ -817,56 +850,88 @@ module ludlow_tb;
   //--------------------------------------------------------------------------
   // Frame handling cases
 
-  // Append a frame of length bytes with CHANNELS_M1 = 7 and a valid LENGTH.
-  // Its body is a byte pattern rather than zeros, so that a stale word read
-  // in place of the next frame's header gives wrong coefficients.
-  task automatic append_bad_frame(input int length);
+  // Append a frame of count bytes with CHANNELS_M1 = 7 and a LENGTH field of
+  // length. Its body is a byte pattern rather than zeros, so that a stale word
+  // read in place of the next frame's header gives wrong coefficients.
+  task automatic append_bad_frame(input int length, input int count);
     source.append(1'b1, 8'(length >> 8));
     source.append(1'b0, 8'(length));
     source.append(1'b0, 8'he0);
-    for (int i = 3; i < length; i++)
+    for (int i = 3; i < count; i++)
       source.append(1'b0, 8'h3c ^ 8'(i));
   endtask
 
+  // Append three one-channel frames, each broken by one rule alone, so that a
+  // frame that the parser failed to skip would decode and play. The first has
+  // a LENGTH of 0xffff and ends at the next SFRAME, the second a LENGTH of 3,
+  // which ends it inside its first channel block, and the third a first
+  // coefficient of u = 512 in 72 bytes, which would leave room for the rest
+  // of a one-channel header. They take 78 bytes.
+  task automatic append_rule_frames();
+    source.append(1'b1, 8'hff);
+    source.append(1'b0, 8'hff);
+    source.append(1'b0, 8'h00);
+
+    source.append(1'b1, 8'h00);
+    source.append(1'b0, 8'h03);
+    source.append(1'b0, 8'h00);
+
+    // ORDER_M1 0 and COEF_K 0, then 512 ones from bit 29 and zeros
+    source.append(1'b1, 8'h00);
+    source.append(1'b0, 8'd72);
+    source.append(1'b0, 8'h00);
+    source.append(1'b0, 8'h07);
+    for (int i = 4; i < 67; i++)
+      source.append(1'b0, 8'hff);
+    source.append(1'b0, 8'hf8);
+    for (int i = 68; i < 72; i++)
+      source.append(1'b0, 8'h00);
+  endtask
+
   // Five bytes before the first SFRAME are dropped without a flag. Eight
-  // 3-byte skipped frames start at every byte offset of a ring word, and
-  // three more take the ring to 32,765, the last of them 3 bytes long in the
-  // word where the valid frame starts. Three stray bytes follow it, and
-  // extreme_table's frame lands where they would have, at 32,765, so that its
-  // header runs across the ring's wrap. That frame holds table entries 0, 1,
-  // 254 and 255 and plays whole. With the frames after it, sixteen frames
-  // pass the four-entry start queue.
+  // 3-byte skipped frames start at every byte offset of a ring word, three
+  // more break one header rule each, and three more take the ring to 32,765,
+  // the last of them 3 bytes long in the word where the valid frame starts.
+  // The first of those three has a LENGTH of 0xffff and 28,227 bytes, so the
+  // ring ends it at 28,224 and its last 3 bytes are the only stray bytes
+  // before extreme_table's frame. Stored, they would move that frame off
+  // 32,765, where its header runs across the ring's wrap. The frame holds
+  // table entries 0, 1, 254 and 255, which give 7, 8 and 9 shifts from its
+  // first samples on.
   //
-  // Then header_error's frame 2 (CHANNELS_M1 = 7), lost_sframe's frame 2
-  // without its SFRAME, odd_length's frame (orders from 1 to 128, tables of
-  // 1 to 64 entries) and both workload frames. The stray bytes must never be
-  // stored, so the ring fills with the frames after them alone.
+  // Then lost_sframe's frame 2 without its SFRAME and odd_length's frame.
+  // The stray bytes must never be stored, so the ring fills while
+  // extreme_table's frame decodes with its bytes and odd_length's alone.
   task automatic run_lost_sframe();
     int bad_lengths [11];
     int prefix_end;
     int good_frame;
+    int stray_count;
     int stalled;
 
-    bad_lengths = '{3, 3, 3, 3, 3, 3, 3, 3, 28224, 4514, 3};
+    bad_lengths = '{3, 3, 3, 3, 3, 3, 3, 3, 28224, 4436, 3};
     for (int i = 0; i < 5; i++)
       source.append(1'b0, 8'ha0 + 8'(i));
-    for (int f = 0; f < 11; f++)
-      append_bad_frame(bad_lengths[f]);
-    for (int i = 0; i < 3; i++)
-      source.append(1'b0, 8'h00);
+    for (int f = 0; f < 8; f++)
+      append_bad_frame(bad_lengths[f], bad_lengths[f]);
+    append_rule_frames();
+    append_bad_frame(16'hffff, bad_lengths[8] + 3);
+    for (int f = 9; f < 11; f++)
+      append_bad_frame(bad_lengths[f], bad_lengths[f]);
     source.add_frame("extreme_table", 0);
     prefix_end = source.count;
-    source.add_frame("header_error", 1);
+    good_frame = source.frame_start[14];
     source.add_frame("lost_sframe", 1);
+    stray_count = source.count - prefix_end;
     source.add_frame("odd_length", 0);
-    source.add_frame("workload", 0);
-    source.add_frame("workload", 1);
-    good_frame = source.frame_start[13];
+    // Five dropped and three stray bytes lie ahead of extreme_table's frame
+    if (source.frames != 16 || good_frame - 8 != RING_BYTES - 3)
+      fail($sformatf("stream has %0d frames, extreme_table's frame at stored byte %0d", source.frames,
+                     good_frame - 8));
     source.limit = prefix_end;
     source.enable = 1'b1;
-    dsd_check.add("extreme_table", 0, SAMPLES_PER_FRAME);
-    dsd_check.add("odd_length", 0, samples);
-    dsd_check.check_strict(0, 0, SAMPLES_PER_FRAME + samples);
+    dsd_check.add("extreme_table", 0, samples);
+    dsd_check.check_strict(0, 0, samples);
     power_up();
     bring_up(8'h04, 8'h01);
 
@@ -875,17 +940,15 @@ module ludlow_tb;
     expect_reg(REG_IRQ_STATUS, IRQ_HEADER_ERROR | IRQ_STRAY_BYTES, 8'hff,
                "IRQ_STATUS once extreme_table's frame decodes");
     spi.write(REG_IRQ_STATUS, IRQ_HEADER_ERROR | IRQ_STRAY_BYTES);
-    wait_irq(IRQ_FRAME_DONE, 15000000.0, "FRAME_DONE of extreme_table's frame");
-    expect_reg(REG_IRQ_STATUS, IRQ_FRAME_DONE, 8'hff, "IRQ_STATUS after extreme_table's frame");
-    spi.write(REG_IRQ_STATUS, IRQ_FRAME_DONE);
     source.limit = source.count;
 
-    wait_irq(IRQ_HEADER_ERROR, 3000000.0, "HEADER_ERROR");
+    // The stray frame flags again, and the ring fills with the frames around it
     wait_irq(IRQ_STRAY_BYTES, 3000000.0, "STRAY_BYTES");
-    wait_stall(6000000.0, stalled);
-    check_ring_full(stalled - good_frame);
-    wait_played(SAMPLES_PER_FRAME + samples);
-    expect_reg(REG_IRQ_STATUS, IRQ_STRAY_BYTES | IRQ_HEADER_ERROR, 8'hff, "IRQ_STATUS in the good frame");
+    wait_stall(3000000.0, stalled);
+    check_ring_full(stalled - good_frame - stray_count);
+    expect_reg(REG_STATUS, ST_BUSY, ST_BUSY, "STATUS.BUSY with the ring full");
+    wait_played(samples);
+    expect_reg(REG_IRQ_STATUS, IRQ_STRAY_BYTES, 8'hff, "IRQ_STATUS with the ring full");
   endtask
 
   // A one-channel frame whose first 12 coded bits are all ones, so that C
@@ -925,7 +988,10 @@ module ludlow_tb;
     wait_played(samples);
   endtask
 
-  // Bytes wait through reset and bring-up without moving or playing
+  // Bytes wait through reset and bring-up without moving or playing. Then
+  // odd_length's frame (orders from 1 to 128, tables of 1 to 64 entries)
+  // arrives with SVALID resting after most bytes, slower than the parser
+  // reads header bits, so the parser waits inside fields and codes.
   task automatic run_before_run();
     logic [31:0] cycles;
     logic [31:0] bits;
@@ -933,10 +999,10 @@ module ludlow_tb;
     // Five bytes ahead of the first SFRAME, which the ring drops
     for (int i = 0; i < 5; i++)
       source.append(1'b0, 8'h5a ^ 8'(i));
-    source.add_frame("workload", 0);
-    source.add_frame("workload", 1);
+    source.add_frame("odd_length", 0);
+    source.paced = 1'b1;
     source.enable = 1'b1;
-    dsd_check.load("workload");
+    dsd_check.load("odd_length");
     dsd_check.check_strict(0, 0, samples);
     source.ready_must_be_low = 1'b1;
     power_up();
@@ -1095,7 +1161,6 @@ module ludlow_tb;
     case (test)
       "workload": watchdog_ns = 40.0e6;
       "spi": watchdog_ns = 2.0e6 + samples * 400.0;
-      "lost_sframe": watchdog_ns = 8.0e6 + (SAMPLES_PER_FRAME + samples) * 400.0;
       default: watchdog_ns = 5.0e6 + samples * 400.0;
     endcase
     if (test == "lock_loss")

@@ -29,6 +29,11 @@ module stream_source (
   bit jump_pending;
   int jump_to;
 
+  // With paced set, SVALID rests for 0 to 5 edges after each byte that moves
+  bit paced;
+  logic [7:0] pace_state;
+  int rest;
+
   // SREADY as seen at the last falling edge
   bit ready_seen;
   bit ready_must_be_low;
@@ -46,6 +51,9 @@ module stream_source (
     count = 0;
     frames = 0;
     jump_pending = 1'b0;
+    paced = 1'b0;
+    pace_state = 8'h5b;
+    rest = 0;
     ready_seen = 1'b0;
     ready_must_be_low = 1'b0;
     last_ready_high = 0;
@@ -137,13 +145,22 @@ module stream_source (
       if (svalid && ready_seen) begin
         next++;
         moved++;
+        if (paced) begin
+          pace_state = {pace_state[6:0], pace_state[7] ^ pace_state[5] ^ pace_state[4] ^ pace_state[3]};
+          rest = int'(pace_state) % 6;
+        end
       end
 
       if (jump_pending) begin
         next = jump_to;
         jump_pending = 1'b0;
       end
-      if (enable && next < limit) begin
+      if (rest > 0) begin
+        rest--;
+        sframe = 1'b0;
+        sdata = 8'h00;
+        svalid = 1'b0;
+      end else if (enable && next < limit) begin
         {sframe, sdata} = stream[next];
         svalid = 1'b1;
       end else begin

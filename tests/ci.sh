@@ -45,6 +45,8 @@ check signoff_bench signoff_verdict "PARTIAL" signoff/ludlow.toml --only lock,de
 check signoff_mutants signoff_verdict "PARTIAL" signoff/ludlow.toml --only mutants --out build/ci/signoff_mutants
 check signoff_engine_design signoff_verdict "PARTIAL" signoff/dst_engine.toml --only lock,design --out build/ci/signoff_engine_design
 check signoff_engine_mutants signoff_verdict "PARTIAL" signoff/dst_engine.toml --only mutants --out build/ci/signoff_engine_mutants
+check signoff_coverage signoff_verdict "PARTIAL" signoff/ludlow.toml --only coverage --out build/ci/signoff_coverage
+check signoff_engine_coverage signoff_verdict "PARTIAL" signoff/dst_engine.toml --only coverage --out build/ci/signoff_engine_coverage
 check early_engine signoff_verdict "PARTIAL" signoff/dst_engine.toml --early build/dst_engine/3_place.odb
 check early_chip signoff_verdict "PARTIAL" signoff/ludlow.toml --early build/ludlow/3_place.odb
 
