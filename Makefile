@@ -33,7 +33,7 @@ help:
 	@echo "Partition dst_engine:"
 	@echo "  engine-synth engine-floorplan engine-pdn                stages, each after the one before"
 	@echo "  engine-global-place engine-place engine-global-route"
-	@echo "  engine-scan engine-cts engine-route engine-finish engine-gds"
+	@echo "  engine-scan engine-cts engine-route engine-finish engine-eco engine-gds"
 	@echo "  engine-synth-tapsN                                      synthesis at TAPS = N, for its cell count"
 	@echo "  ci-engine                                               synthesis through placement, with checks"
 	@echo "  clean                                                   remove build products"
@@ -56,12 +56,13 @@ engine-global-place: $(ENGINE_BUILD)/3_1_global_place.odb
 engine-place: $(ENGINE_BUILD)/3_place.odb
 engine-global-route: $(ENGINE_BUILD)/4_global_route.odb
 
-.PHONY: engine-scan engine-cts engine-route engine-finish engine-gds
+.PHONY: engine-scan engine-cts engine-route engine-finish engine-eco engine-gds
 engine-scan: $(ENGINE_BUILD)/3_scan.odb
 engine-cts: $(ENGINE_BUILD)/4_cts.odb
 engine-route: $(ENGINE_BUILD)/5_route.odb
-engine-finish: $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/dst_engine.lef
-engine-gds: $(ENGINE_BUILD)/6_final.gds
+engine-finish: $(ENGINE_BUILD)/6_final.odb
+engine-gds: $(ENGINE_BUILD)/6_eco.gds
+engine-eco: $(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/dst_engine.lef
 
 # Stamps are remade on every run and change only with their inputs' content
 .PHONY: FORCE
@@ -172,10 +173,24 @@ $(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/stamps/finish
 $(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v: $(ENGINE_BUILD)/6_final.odb
 	@test -f $@
 
+# Slew and hold repair on the routed layout, and its own routing
+$(ENGINE_BUILD)/stamps/eco: $(ENGINE_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func eco_hold_margin eco_slew_margin hold_delay_cells antenna_diode antenna_route_rounds \
+		fill_cells route_threads route_iterations \
+		-- $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/5_route_slow.spef $(ENGINE_BUILD)/5_route_fast.spef \
+		flow/dst_engine/eco.tcl flow/dst_engine/summary.tcl \
+		flow/common/platform.tcl flow/common/corners.tcl flow/common/checks.tcl $(ENGINE_SDC)
+
+$(ENGINE_BUILD)/6_eco.odb: $(ENGINE_BUILD)/stamps/eco
+	$(call run_logged,$(ENGINE_ENV) $(OPENROAD_RUN) flow/dst_engine/eco.tcl,$(ENGINE_BUILD)/logs/6_eco.log,engine ECO)
+
+$(ENGINE_BUILD)/6_eco.def $(ENGINE_BUILD)/6_eco.v: $(ENGINE_BUILD)/6_eco.odb
+	@test -f $@
+
 # The partition's abstract and timing views for the chip, one corner a session
-$(ENGINE_BUILD)/stamps/views: $(ENGINE_BUILD)/6_final.odb FORCE
+$(ENGINE_BUILD)/stamps/views: $(ENGINE_BUILD)/6_eco.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func \
-		-- $(ENGINE_BUILD)/6_final.odb flow/dst_engine/views.tcl flow/common/platform.tcl \
+		-- $(ENGINE_BUILD)/6_eco.odb flow/dst_engine/views.tcl flow/common/platform.tcl \
 		flow/common/corners.tcl $(ENGINE_SDC)
 
 ENGINE_VIEW_RUN = $(ENGINE_ENV) $(OPENROAD_RUN) flow/dst_engine/views.tcl
@@ -200,12 +215,12 @@ ENGINE_STREAM_ARGS := --top $(ENGINE_TOP) --map $(IHP_PLATFORM)/sg13g2.map \
 	--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(ENGINE_MACROS),--gds $(IHP_SRAM)/gds/$(macro).gds)
 
-$(ENGINE_BUILD)/stamps/gds: $(ENGINE_BUILD)/6_final.def FORCE
+$(ENGINE_BUILD)/stamps/gds: $(ENGINE_BUILD)/6_eco.def FORCE
 	@$(STAMP) $@ --value "$(ENGINE_STREAM_ARGS)" \
-		-- $(ENGINE_BUILD)/6_final.def flow/dst_engine/stream.py
+		-- $(ENGINE_BUILD)/6_eco.def flow/dst_engine/stream.py
 
-$(ENGINE_BUILD)/6_final.gds: $(ENGINE_BUILD)/stamps/gds
-	$(call run_logged,$(STREAM_PYTHON) flow/dst_engine/stream.py $(ENGINE_STREAM_ARGS) $(ENGINE_BUILD)/6_final.def $@,$(ENGINE_BUILD)/logs/6_gds.log,engine layout stream)
+$(ENGINE_BUILD)/6_eco.gds: $(ENGINE_BUILD)/stamps/gds
+	$(call run_logged,$(STREAM_PYTHON) flow/dst_engine/stream.py $(ENGINE_STREAM_ARGS) $(ENGINE_BUILD)/6_eco.def $@,$(ENGINE_BUILD)/logs/6_gds.log,engine layout stream)
 
 # Synthesis at another tap count, in a folder of its own: engine-synth-taps35
 ENGINE_VARIANT := $(ENGINE_BUILD)_taps

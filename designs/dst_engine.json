@@ -71,18 +71,18 @@
     "seconds": 40,
     "instance": "dut.u_decode.u_engine",
     "plusargs": [
-      "+test=workload +samples=1000",
-      "+test=spi +samples=1000",
-      "+test=before_run +samples=1000",
-      "+test=reset_stream +samples=1000",
-      "+test=reset_decode +samples=1000",
-      "+test=reset_output +samples=1000",
-      "+test=reset_chip +samples=1000",
-      "+test=lost_sframe +samples=5000",
-      "+test=ring_full +samples=4500",
-      "+test=decode_error +samples=500",
-      "+test=lock_loss +pll_unlock_ns=300000",
-      "+test=lock_loss +pll_unlock_ns=300000 +pll_unlock_fast"
+      "+test=workload +samples=1000 +period_ns=44.288",
+      "+test=spi +samples=1000 +period_ns=44.288",
+      "+test=before_run +samples=1000 +period_ns=44.288",
+      "+test=reset_stream +samples=1000 +period_ns=44.288",
+      "+test=reset_decode +samples=1000 +period_ns=44.288",
+      "+test=reset_output +samples=1000 +period_ns=44.288",
+      "+test=reset_chip +samples=1000 +period_ns=44.288",
+      "+test=lost_sframe +samples=5000 +period_ns=44.288",
+      "+test=ring_full +samples=4500 +period_ns=44.288",
+      "+test=decode_error +samples=500 +period_ns=44.288",
+      "+test=lock_loss +pll_unlock_ns=300000 +period_ns=44.288",
+      "+test=lock_loss +pll_unlock_ns=300000 +pll_unlock_fast +period_ns=44.288"
     ]
   },
   "spec": "doc/specification.rst",

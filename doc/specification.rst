@@ -457,6 +457,22 @@ scan_out[3:0], scan_en and test_mode in its RTL. No chain ends on a
 synchronizer's first stage. Clock gates (sg13g2_slgcp_1) take SCAN_EN on their
 test enable.
 
+Chain 0 takes every REFCLK and SCLK register, then core registers, and chains
+1 to 3 take core registers only. The links between domains end at named head
+registers (``u_spi.reading_reg`` and ``u_regs.irq_reg`` in chain 0, and the
+first register of chains 1 to 3), and the functional mode bounds them like
+crossings, since SCAN_EN holds every scan input off in that mode. In shift,
+the REFCLK and SCLK trees are delayed at their heads to meet the core tree,
+so that the skew between domains stays within 0.25 ns.
+
+The flow writes a chain list for each level. Ten chip registers work on the
+falling edge and are marked so in the list. A link from a rising-edge register
+to a falling-edge one passes its bit on in the same cycle, so a chain's length
+in shift cycles is its register count less those links. The first REFCLK edge
+after RST_N rises must be a shift edge, with SCAN_EN high. Data registers that
+are written before they are read (FIFO entries and staged words) have no
+reset, so the first unload after RST_N carries unknown bits at their places.
+
 Pads
 ----
 

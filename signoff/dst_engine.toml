@@ -4,8 +4,8 @@ design = "designs/dst_engine.json"
 
 [files]
 synth = "build/dst_engine/synth.v"
-odb = "build/dst_engine/6_final.odb"
-gds = "build/dst_engine/6_final.gds"
+odb = "build/dst_engine/6_eco.odb"
+gds = "build/dst_engine/6_eco.gds"
 
 # Corners with the pads' own Liberty, which the chip's bench needs
 [[corner]]
@@ -75,3 +75,15 @@ reason = "scan flops replace the flops at the floorplan and the chains are stitc
 module = "engine_adder_tree"
 text = ["lower = group_taps(group) < 7", "if (s < lower)"]
 reason = "tap_of is a constant function called only to elaborate the tree. At TAPS = 49 every bank group has 14 or 7 taps, so lower is always 7 and s is always below it"
+
+
+# Inputs that the partition declares and does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode mux: its resets are synchronized at the chip, and scan_en alone runs its chains"
+
+[[allow]]
+what = "unread_input"
+names = ["tw_data[63]"]
+reason = "a bank word holds seven 9-bit coefficients in bits 62 to 0, and bit 63 is zero (the specification, Coefficient bank layout)"

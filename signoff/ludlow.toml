@@ -52,7 +52,7 @@ model = ["views/pll/pll_model.sv"]
 [[macro]]
 name = "dst_engine"
 lef = "$partition/dst_engine.lef"
-gds = "build/dst_engine/6_final.gds"
+gds = "build/dst_engine/6_eco.gds"
 lib = { slow = "$partition/dst_engine_slow.lib", typical = "$partition/dst_engine_typ.lib", fast = "$partition/dst_engine_fast.lib" }
 
 [[mode]]

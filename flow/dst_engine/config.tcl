@@ -87,6 +87,13 @@ set route_hold_margin 0.15
 set clock_slew_limit 0.16
 set clock_slew_buffer sg13g2_buf_8
 
+# ECO on the routed layout
+# Hold at the ports misses by up to 0.02 ns at the fast corner once the
+# budgets count from the routed clock, and three pins miss their slew limit
+# by 0.03 ns. Margins are in ns and in percent of the limit.
+set eco_hold_margin 0.05
+set eco_slew_margin 10
+
 # Fill
 # Plain fill only, because the kit's decap cells break Metal1 spacing
 # (M1.b) beside routed wires.

@@ -8,7 +8,7 @@ set_thread_count 4
 # Read one corner a session, so that each view gets its own clock-to-output
 set corner $::env(CORNER)
 set ::clock_tree_built 1
-read_db $build_dir/6_final.odb
+read_db $build_dir/6_eco.odb
 read_libraries $macros $corner
 
 # Extract the routed wires
@@ -49,4 +49,4 @@ write_timing_model -library_name dst_engine_$corner -cell_name $top $build_dir/d
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/dst_engine.lef
 }
-puts "views: $corner written from $build_dir/6_final.odb"
+puts "views: $corner written from $build_dir/6_eco.odb"

@@ -226,6 +226,7 @@ set ::shift_balance_heads {clk_ref ref_register_clock_buffer/X clk_spi u_spi.u_s
 set ::shift_balance_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 set ::shift_balance_tolerance 0.25
 set ::shift_balance_steps 8
+set ::shift_balance_resets {clk_spi}
 
 # Timing repair after the trees, in ns
 set ::setup_margin 0.05
@@ -240,7 +241,7 @@ set ::antenna_diode sg13g2_antennanp
 set ::antenna_route_rounds 3
 set ::route_threads 8
 set ::route_iterations 64
-set ::route_slack_limit 0.1
+set ::route_slack_limit 0.3
 
 # Hold repair before detailed routing, in ns, with the margin that the
 # partition's extracted wires showed it needs

@@ -5,13 +5,14 @@ source flow/common/platform.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
+source flow/ludlow/flow_sdc.tcl
 source flow/dst_engine/summary.tcl
 set_thread_count $::threads
 
 # Read both corners, which hold repair checks together
 read_db $::build_dir/3_scan.odb
 read_chip_liberty {slow fast}
-read_sdc $::sdc_func
+read_flow_sdc
 set_corner_rc {slow fast}
 set_dont_use $::place_dont_use
 set_dont_use [get_lib_cells */sg13g2_IOPad*]
@@ -118,7 +119,7 @@ report_clock_skew -hold
 
 # Read the constraints again, now counting port budgets from the built trees
 set ::clock_tree_built 1
-read_sdc $::sdc_func
+read_flow_sdc
 
 # Show where the partition's clock arrives against the chip's registers
 source /opt/signoff/sdc.tcl

@@ -98,8 +98,8 @@ $(CHIP_BUILD)/3_scan.odb: $(CHIP_BUILD)/stamps/scan
 $(CHIP_BUILD)/stamps/cts: $(CHIP_BUILD)/3_scan.odb FORCE
 	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift cts_root_buffer cts_buffers cts_cluster_size \
 		cts_cluster_diameter cts_buffer_distance setup_margin hold_margin hold_delay_cells partition_instance \
-		refclk_pad shift_balance_heads shift_balance_cells shift_balance_tolerance shift_balance_steps \
-		-- $(CHIP_BUILD)/3_scan.odb flow/ludlow/cts.tcl flow/ludlow/shift_hold.tcl flow/dst_engine/summary.tcl \
+		refclk_pad shift_balance_heads shift_balance_cells shift_balance_tolerance shift_balance_steps shift_balance_resets \
+		-- $(CHIP_BUILD)/3_scan.odb flow/ludlow/cts.tcl flow/ludlow/shift_hold.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl \
 		$(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
 $(CHIP_BUILD)/4_cts.odb: $(CHIP_BUILD)/stamps/cts
@@ -113,7 +113,7 @@ $(CHIP_BUILD)/stamps/route: $(CHIP_BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func route_adjustments antenna_diode antenna_route_rounds \
 		route_threads route_iterations route_slack_limit setup_margin route_hold_margin hold_delay_cells \
 		partition_instance \
-		-- $(CHIP_BUILD)/4_cts.odb flow/ludlow/route.tcl flow/dst_engine/summary.tcl \
+		-- $(CHIP_BUILD)/4_cts.odb flow/ludlow/route.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl \
 		$(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
 $(CHIP_BUILD)/5_route.odb: $(CHIP_BUILD)/stamps/route

@@ -44,6 +44,25 @@ foreach name $::clock_select_cells {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
+# Keep cells out of the gap between the two pairs of ring strips
+# The gap has no pins, opens only to the corridor and lies between macros
+# that block Metal2 to Metal4, so a net from a cell there to a channel has
+# to cross a strip, where no vertical track is free.
+set strips [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {![string match $::ring_pattern [$inst getName]] || ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    list [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}]]
+if {[llength $strips] != 4} {
+    error "place: [llength $strips] ring strips found, not 4"
+}
+lassign [lindex $strips 1] - gap_bottom strip_x0 strip_x1
+lassign [lindex $strips 2] gap_top
+odb::dbBlockage_create $block $strip_x0 $gap_bottom $strip_x1 $gap_top
+puts [format "place: no cells between the pairs, die y %.1f to %.1f um" [expr {$gap_bottom / double($dbu)}] [expr {$gap_top / double($dbu)}]]
+
 # Place the cells around the fixed macros and pads
 global_placement -density $::place_density {*}$::global_place_args
 

@@ -5,13 +5,15 @@ source flow/common/platform.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
+source flow/ludlow/flow_sdc.tcl
 source flow/dst_engine/summary.tcl
+source /opt/signoff/sdc.tcl
 set_thread_count $::route_threads
 
 set ::clock_tree_built 1
 read_db $::build_dir/4_cts.odb
 read_chip_liberty {slow fast}
-read_sdc $::sdc_func
+read_flow_sdc
 set_corner_rc {slow fast}
 set_dont_use $::place_dont_use
 set_dont_use [get_lib_cells */sg13g2_IOPad*]
@@ -71,6 +73,10 @@ regexp {Total wirelength: (\d+) um} $route_log -> global_wirelength
 regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
 
 # Repair what the routed wires cost, then route the changes again
+# The constraints are read again on the routed wires, so that the port
+# budgets count from the register that sign-off takes for the mean arrival.
+estimate_parasitics -global_routing
+read_flow_sdc
 estimate_parasitics -global_routing
 foreach line [summary_lines {slow fast} clk_core] {
     puts "route: before repair $line"
@@ -99,6 +105,11 @@ set global_lines [summary_lines {slow fast} clk_core]
 foreach line $global_lines {
     puts "route: global route $line"
 }
+write_timing_report $::build_dir/reports/5_1_global_route_timing.rpt \
+    "ludlow after global route and repair, slow and fast corners, functional constraints, global-route parasitics" 10
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 > $::build_dir/reports/5_1_global_route_hold.rpt
+write_db $::build_dir/5_1_global_route.odb
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$worst_setup < -$::route_slack_limit || $worst_hold < -$::route_slack_limit} {

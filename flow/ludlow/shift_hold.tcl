@@ -49,13 +49,38 @@ proc domain_means {} {
     return [dict map {domain sum} $sums {expr {$sum / [dict get $counts $domain]}}]
 }
 
+# Put a delay cell after a driver pin, beside its cell
+set block [ord::get_db_block]
+set delay_count 0
+proc delay_after {driver cell type} {
+    set net [$driver getNet]
+    set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] "shift_balance_delay$::delay_count"]
+    set delayed [odb::dbNet_create $::block "shift_balance_net$::delay_count"]
+    $delayed setSigType $type
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+    }
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    set box [[$driver getInst] getBBox]
+    $delay setLocation [$box xMax] [$box yMin]
+    $delay setPlacementStatus PLACED
+    incr ::delay_count
+    return [$delay findITerm X]
+}
+
 # Delay the REFCLK and SCLK trees to meet the core tree
 # Each gets delay cells at its head until its registers' mean latency is
 # within the tolerance of the core registers' mean.
-set block [ord::get_db_block]
 estimate_parasitics -placement
-set delay_count 0
+set chains [dict create]
 dict for {domain head} $::shift_balance_heads {
+    lassign [split $head /] inst_name pin_name
+    set driver [[$block findInst $inst_name] findITerm $pin_name]
+    dict set chains $domain {}
     for {set step 0} {$step < $::shift_balance_steps} {incr step} {
         set means [domain_means]
         set short [expr {[dict get $means clk_core] - [dict get $means $domain]}]
@@ -64,26 +89,40 @@ dict for {domain head} $::shift_balance_heads {
             break
         }
         set cell [expr {$short > 3 * $::shift_balance_tolerance ? [lindex $::shift_balance_cells 1] : [lindex $::shift_balance_cells 0]}]
-        lassign [split $head /] inst_name pin_name
-        set driver [[$block findInst $inst_name] findITerm $pin_name]
-        set net [$driver getNet]
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "shift_balance_delay$delay_count"]
-        set delayed [odb::dbNet_create $block "shift_balance_net$delay_count"]
-        $delayed setSigType CLOCK
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver} {
-                $iterm disconnect
-                $iterm connect $delayed
+        set driver [delay_after $driver $cell CLOCK]
+        dict lappend chains $domain $cell
+        estimate_parasitics -placement
+    }
+}
+
+# Delay the resets of the domains that take an outside reset alike
+# CS_N resets the SCLK registers straight from its pad, so a later SCLK tree
+# would leave their reset release ahead of the clock edge that it follows.
+set insts [dict create]
+foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+}
+foreach domain $::shift_balance_resets {
+    set drivers [dict create]
+    dict for {pin clock} $::domain_of {
+        if {$clock ne $domain} {
+            continue
+        }
+        set reset [[dict get $insts [file dirname $pin]] findITerm RESET_B]
+        if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$reset getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
             }
         }
-        [$delay findITerm A] connect $net
-        [$delay findITerm X] connect $delayed
-        set box [[$driver getInst] getBBox]
-        $delay setLocation [$box xMax] [$box yMin]
-        $delay setPlacementStatus PLACED
-        set head "shift_balance_delay$delay_count/X"
-        incr delay_count
-        estimate_parasitics -placement
+    }
+    dict for {name driver} $drivers {
+        foreach cell [dict get $chains $domain] {
+            set driver [delay_after $driver $cell SIGNAL]
+        }
+        puts "shift hold: reset $name delayed by [llength [dict get $chains $domain]] cells"
     }
 }
 puts "shift hold: $delay_count delay cells at the REFCLK and SCLK tree heads"
