@@ -251,3 +251,11 @@ set ::route_hold_margin 0.15
 # Plain fill only, because the kit's decap cells break Metal1 spacing
 # (M1.b) beside routed wires.
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed layout
+# Routed wires in the corridor detour, and the fanout buffers that placement
+# repair left on them missed setup by up to 1.7 ns once extracted. Margins
+# are in ns and in percent of the limit.
+set ::eco_hold_margin 0.05
+set ::eco_slew_margin 10
+set ::eco_cap_margin 20

@@ -24,8 +24,9 @@ chip-scan: $(CHIP_BUILD)/3_scan.odb
 chip-cts: $(CHIP_BUILD)/4_cts.odb
 chip-route: $(CHIP_BUILD)/5_route.odb
 chip-finish: $(CHIP_BUILD)/6_final.odb
+chip-eco: $(CHIP_BUILD)/6_eco.odb
 
-.PHONY: chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-pictures chip-check chip-check-fault chip-early ci-chip
+.PHONY: chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-eco chip-pictures chip-check chip-check-fault chip-early ci-chip
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-views: $(PARTITION_VIEWS)
 chip-floorplan: $(CHIP_BUILD)/2_1_floorplan.odb
@@ -129,6 +130,24 @@ $(CHIP_BUILD)/6_final.odb: $(CHIP_BUILD)/stamps/finish
 	$(call run_logged,$(CHIP_ENV) $(OPENROAD_RUN) flow/ludlow/finish.tcl,$(CHIP_BUILD)/logs/6_final.log,chip finish)
 
 $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v: $(CHIP_BUILD)/6_final.odb
+	@test -f $@
+
+# Timing repair on the routed layout, a functional pass and then a shift pass,
+# each routing its own changes
+$(CHIP_BUILD)/stamps/eco: $(CHIP_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift eco_hold_margin eco_slew_margin eco_cap_margin \
+		setup_margin hold_delay_cells antenna_diode antenna_route_rounds fill_cells route_threads route_iterations \
+		-- $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/5_route_slow.spef $(CHIP_BUILD)/5_route_fast.spef \
+		flow/ludlow/eco.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl $(CHIP_CONFIG) $(CHIP_COMMON) \
+		flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
+
+$(CHIP_BUILD)/6_eco.odb: $(CHIP_BUILD)/stamps/eco
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_INPUT=6_final ECO_WIRES=5_route ECO_OUTPUT=6_eco_func \
+		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_func.log,chip ECO functional pass)
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=shift ECO_INPUT=6_eco_func ECO_WIRES=6_eco_func ECO_OUTPUT=6_eco \
+		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_shift.log,chip ECO shift pass)
+
+$(CHIP_BUILD)/6_eco.def $(CHIP_BUILD)/6_eco.v: $(CHIP_BUILD)/6_eco.odb
 	@test -f $@
 
 # Pictures of the placed chip for the run records

@@ -114,49 +114,63 @@ detailed routing 10 more. Detailed routing ended with no violation after
 seven iterations, with 1,259,141 um of wire, and no net breaks an antenna
 rule.
 
+Clock pins and hold at routing
+------------------------------
+
+The first sign-off run on the routed partition (commit ``5c7389a``) missed
+hold by 0.060 ns at the fast corner and found one register clock pin at
+295 ps at the typical corner against 150. The flow had repaired hold to
+0.05 ns on global-route wires, and extraction took 0.07 to 0.12 ns of that.
+The slow pin hung on a tree net whose wire runs 1,400 um round the banks,
+which the tree builder had estimated as a straight line.
+
+A stage after the tree (``4_clock_slew.odb``) now routes globally, finds the
+clock pins over 0.16 ns at the slow corner (four: the register above and
+three clock gates, 0.168 to 0.300 ns) and puts an sg13g2_buf_8 beside each.
+The routing stage repairs hold with a margin of 0.15 ns. Routed again, the
+global route had no clock pin over the limit, and detailed routing ended with
+no violation and no antenna net after one antenna round.
+
+ECO
+---
+
+Sign-off still read hold -0.018 ns at the fast corner on eight ``cs_data``
+inputs, and three pins 0.03 ns over their slew limit. The port budgets count
+from the register nearest the mean clock arrival, and the flow had read its
+constraints before any parasitics, so it took another register than sign-off
+does and saw +0.160 ns on the same path. Read after the SPEF, the same
+session gives -0.02 ns, as sign-off does.
+
+``engine-eco`` works on the routed and filled database: it reads the
+extracted wires and then the constraints, removes the fill, holds every
+placed cell, repairs slew and load (margins 10% and 20%) and hold (0.05 ns)
+at both corners, lets resized cells move, takes the wires off every net whose
+pins changed, and routes those nets again in the same detailed router, with
+antenna rounds and new fill. The first round added 7 buffers and 18 hold
+buffers and resized one cell; 51 nets were routed again with no violation.
+The partition's views, GDS and sign-off files now come from ``6_eco``.
+
 Sign-off
 --------
 
-The sign-off runs read the final database and GDS, with the wires extracted
-afresh, one corner a session.
+``signoff run signoff/dst_engine.toml --out build/so/engine_eco`` on the ECO
+database of commit ``faf840b``:
 
 ========================  =======  ==========================================
-check                     verdict  items that fail
+check                     verdict  figure or what fails
 ========================  =======  ==========================================
-slack                     OPEN     hold at slow, typ and fast, both modes
-clocks                    OPEN     one register clock pin at 295 ps (typ)
-sdc                       PASS
-constrained               PASS
-exceptions                PASS
-corners                   FAIL     only its pending row, no longer needed
-parasitics                FAIL     only its pending row
-electrical                FAIL     only its pending row
-placement, macros, grid   FAIL     only their pending rows
-routing, antenna          FAIL     only their pending rows
-power, ir                 OPEN     the workload runs clk at 2.768 ns
+slack                     PASS     setup +0.885 ns slow, hold +0.049 fast
+clocks                    PASS     clock pin slew 108 ps, skew 0.63 ns
+electrical                FAIL     two ECO buffers drive 338 and 315 fF
+                                   against 300 at the slow corner
+power, ir                 PASS     32.1 mW, static drop 0.036%
+drc, lvs                  PASS     kit decks, no marker
+equiv, rtl, crossings     PASS
+placement, routing, grid  PASS
+gatesim                   OPEN     three bench runs fail from random starts
 ========================  =======  ==========================================
 
-Setup has 0.883 ns to spare. Hold misses by 0.024 ns at the slow and
-typical corners and by 0.060 ns at the fast corner. The power check runs the
-chip's bench on the final netlist, which now builds, but its workload runs
-the core clock at 2.768 ns, and power is signed off at 11.072 ns only.
-
-The hold misses are at bank 0's A_DIN pins (eight endpoints at the slow
-corner) and, at the fast corner, at the first flops of the chains and the
-same bank (62 endpoints, 0.90 ns in all). The worst fast-corner path is
-scan_in[1] to prob_map.prob_word[15]_reg/SCD. The routing stage repaired
-hold to 0.05 ns on global-route parasitics, and the extracted wires take
-0.07 to 0.12 ns of it. The clock pin at 295 ps hangs on an upper level of
-the tree, clknet_6_47_0_clk_regs, whose driver sits in the south strip and
-whose wire runs 1,400 um round the banks to loads in two channels.
-
-A hold repair on the extracted wires after routing was tried and set
-aside. In a new session the router reads the routed wires back with
-diagonal pin-access segments (DRT-1010), from the database and from the DEF
-alike, and with those nets' wires removed it started from 197,000
-violations.
-
-Not done yet: hold and the one clock pin, for which the routing stage
-should repair hold with a larger margin at the SRAM inputs and the ports and
-buffer the clock pins over 0.16 ns at the slow corner before detailed
-routing. drc and lvs were not run.
+The load margin was added to the ECO after this run, which gives the two
+buffers' loads their margin before they are routed. Gate simulation fails
+from random starts on the RTL as well, in the chip's bench: the first burst
+read after reset returns zeros (``signoff/pending``).
