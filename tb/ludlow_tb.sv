@@ -244,17 +244,30 @@ module ludlow_tb;
 
   // Bring-up steps
 
-  // RST_N starts high for a few REFCLK periods, so that every reset
-  // synchronizer first releases and then sees RST_N fall. A two-state
-  // simulator starts every flop at 0 and has no edge from X to take an
-  // asynchronous reset on.
+  // A simulator takes an asynchronous reset only on its falling edge, so a
+  // reset that is low from time zero never acts on a flop whose clock is
+  // stopped. RST_N therefore starts high and is pulsed twice. The first pulse
+  // brings the clock select and the reset synchronizers out of their power-up
+  // state, so that every reset has released when the second pulse takes it
+  // low again. SREADY means nothing before that, so the source offers bytes
+  // and watches SREADY only from the release.
   task automatic power_up();
     #500.0;
     rst_n = 1'b0;
     #500.0;
     rst_n = 1'b1;
+    #1000.0;
+    rst_n = 1'b0;
+    #500.0;
+    rst_n = 1'b1;
+    source.armed = 1'b1;
     note("RST_N released");
     #1000.0;
+
+    // Drop CS_N once without a clock. CS_N high holds the SPI target's SCLK
+    // side in reset, so that reset falls only when CS_N rises, and the first
+    // transfer would otherwise start from the flops' power-up values.
+    spi.empty_transfer();
   endtask
 
   // The source already offers bytes, so SREADY must stay low until RUN

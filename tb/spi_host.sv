@@ -62,6 +62,12 @@ module spi_host (
     #(CS_HIGH_NS);
   endtask
 
+  // Drop CS_N and raise it again with SCLK low
+  task automatic empty_transfer();
+    start_transfer();
+    end_transfer();
+  endtask
+
   // Write write_data[0:count-1] from address on
   task automatic write_burst(input logic [6:0] address, input int count);
     logic [7:0] ignored;

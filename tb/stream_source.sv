@@ -34,6 +34,9 @@ module stream_source (
   logic [7:0] pace_state;
   int rest;
 
+  // Nothing is offered or judged until the bench arms the source
+  bit armed;
+
   // SREADY as seen at the last falling edge
   bit ready_seen;
   bit ready_must_be_low;
@@ -54,6 +57,7 @@ module stream_source (
     paced = 1'b0;
     pace_state = 8'h5b;
     rest = 0;
+    armed = 1'b0;
     ready_seen = 1'b0;
     ready_must_be_low = 1'b0;
     last_ready_high = 0;
@@ -160,7 +164,7 @@ module stream_source (
         sframe = 1'b0;
         sdata = 8'h00;
         svalid = 1'b0;
-      end else if (enable && next < limit) begin
+      end else if (armed && enable && next < limit) begin
         {sframe, sdata} = stream[next];
         svalid = 1'b1;
       end else begin
@@ -169,7 +173,7 @@ module stream_source (
         svalid = 1'b0;
       end
 
-      ready_seen = sready;
+      ready_seen = armed && sready;
       if (ready_seen)
         last_ready_high = $realtime;
       if (ready_seen && ready_must_be_low) begin
