@@ -9,8 +9,8 @@ partition = "build/dst_engine"
 
 [files]
 synth = "build/ludlow/synth.v"
-odb = "build/ludlow/6_final.odb"
-gds = "build/ludlow/6_final.gds"
+odb = "build/ludlow/6_eco.odb"
+gds = "build/ludlow/6_eco.gds"
 
 # Corners with the pads' own Liberty
 [[corner]]

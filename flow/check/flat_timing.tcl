@@ -10,12 +10,8 @@ proc env_or {name default} {
 }
 set flat_dir [env_or FLAT_DIR build/flat]
 set run_kind [env_or FLAT_RUN final]
-set chip_netlist [env_or CHIP_NETLIST build/ludlow/6_final.v]
-set partition_netlist build/dst_engine/6_final.v
-if {[file exists build/dst_engine/6_eco.odb]} {
-    set partition_netlist build/dst_engine/6_eco.v
-}
-set partition_netlist [env_or PARTITION_NETLIST $partition_netlist]
+set chip_netlist [env_or CHIP_NETLIST build/ludlow/6_eco.v]
+set partition_netlist [env_or PARTITION_NETLIST build/dst_engine/6_eco.v]
 set flat_spef [env_or FLAT_SPEF $flat_dir/flat_$corner.spef]
 set sdc [env_or FLAT_SDC constraints/ludlow_$mode.sdc]
 set out_dir [env_or FLAT_OUT $flat_dir/${mode}_$corner]

@@ -141,10 +141,13 @@ $(CHIP_BUILD)/stamps/eco: $(CHIP_BUILD)/6_final.odb FORCE
 		flow/ludlow/eco.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl $(CHIP_CONFIG) $(CHIP_COMMON) \
 		flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
+# The second functional pass takes what the first one's new wires cost.
 $(CHIP_BUILD)/6_eco.odb: $(CHIP_BUILD)/stamps/eco
-	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_INPUT=6_final ECO_WIRES=5_route ECO_OUTPUT=6_eco_func \
-		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_func.log,chip ECO functional pass)
-	$(call run_logged,$(CHIP_ENV) ECO_MODE=shift ECO_INPUT=6_eco_func ECO_WIRES=6_eco_func ECO_OUTPUT=6_eco \
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_INPUT=6_final ECO_WIRES=5_route ECO_OUTPUT=6_eco_func1 \
+		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_func1.log,chip ECO functional pass 1)
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_INPUT=6_eco_func1 ECO_WIRES=6_eco_func1 ECO_OUTPUT=6_eco_func2 \
+		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_func2.log,chip ECO functional pass 2)
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=shift ECO_INPUT=6_eco_func2 ECO_WIRES=6_eco_func2 ECO_OUTPUT=6_eco \
 		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_shift.log,chip ECO shift pass)
 
 $(CHIP_BUILD)/6_eco.def $(CHIP_BUILD)/6_eco.v: $(CHIP_BUILD)/6_eco.odb

@@ -6,8 +6,8 @@ cd "$(dirname "$0")/../.."
 
 flat=build/flat
 run=final
-chip_odb=build/ludlow/6_final.odb
-chip_netlist=build/ludlow/6_final.v
+chip_odb=build/ludlow/6_eco.odb
+chip_netlist=build/ludlow/6_eco.v
 
 # The partition's last stage is its ECO, from which the chip's views come
 partition_stage=build/dst_engine/6_eco

@@ -10,7 +10,7 @@ cells="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 sram="$cells/sg13g2_sram/verilog"
 engine_netlist="${SCAN_ENGINE_NETLIST:-$root/build/dst_engine/6_eco.v}"
 engine_chains="${SCAN_ENGINE_CHAINS:-$root/build/dst_engine/scan_chains.txt}"
-chip_netlist="${SCAN_CHIP_NETLIST:-$root/build/ludlow/6_final.v}"
+chip_netlist="${SCAN_CHIP_NETLIST:-$root/build/ludlow/6_eco.v}"
 chip_chains="${SCAN_CHIP_CHAINS:-$root/build/ludlow/scan_chains.txt}"
 
 fail() {
