@@ -259,6 +259,33 @@ ci: ci-engine
 -include flow/ludlow/ludlow.mk
 
 # ---------------------------------------------------------------------------
+# Sign-off
+
+# Both levels from whatever make must rebuild, the sign-off command on the
+# partition and then on the chip, and the project's own checks. It takes
+# hours and runs outside CI. Use make -k to go on past a failing step.
+SIGNOFF_RUN = signoff run signoff/$(1).toml --record | tee build/signoff_$(1).log; \
+	tail -n 1 build/signoff_$(1).log | grep -Eq "^SIGNOFF (PASS|OPEN)"
+
+.PHONY: signoff signoff-engine signoff-chip own-checks
+signoff: signoff-engine signoff-chip own-checks
+
+signoff-engine: $(ENGINE_BUILD)/6_eco.gds $(ENGINE_BUILD)/dst_engine.lef
+	$(call SIGNOFF_RUN,dst_engine)
+
+signoff-chip: signoff-engine $(CHIP_BUILD)/6_eco.gds
+	$(call SIGNOFF_RUN,ludlow)
+
+own-checks: $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/3_place.odb
+	tests/fourstate/run.sh
+	tests/scan/run.sh partition
+	tests/scan/run.sh chip
+	tests/flat/run.sh
+	$(OPENROAD_RUN) -python flow/check/utilization.py --chip $(CHIP_BUILD)/6_eco.odb \
+		--partition $(ENGINE_BUILD)/6_eco.odb --fill "$(call config_value,$(CHIP_CONFIG),fill_cells)"
+	$(FLOORPLAN_CHECK) --chip-config $(CHIP_CONFIG)
+
+# ---------------------------------------------------------------------------
 
 # Each level adds its own recipe
 .PHONY: clean

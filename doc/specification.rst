@@ -379,6 +379,28 @@ for hold on every clock. REFCLK, the core clock and SCLK are asynchronous to
 each other. Crossings are bounded with set_max_delay and set_false_path -hold.
 The PLL output's duty cycle of 45 to 55% is modelled in the SDC.
 
+Exceptions inside one clock are few, and each rests on the protocol or on
+the constraint's own definition:
+
+======================================  ==================================================
+Exception                               Why it holds
+======================================  ==================================================
+CS_N to MISO, setup multicycle 2        the first byte of every transfer is the command,
+                                        so MISO is first sampled eight SCLK periods after
+                                        CS_N falls; the bench checks that MISO floats
+                                        while CS_N is high and reads every register at
+                                        10 MHz
+DSD, setup multicycle 0, hold -1        the window is taken at the same DSDCLK edge that
+                                        launches the data, which makes the check no
+                                        looser than the 5 ns of the specification
+SCAN_EN heads, bound and no hold        SCAN_EN is held low in the functional mode, so a
+                                        scan flop takes D, never its scan input
+                                        (``Q = SCE ? SCD : D`` in the cell's function)
+synchronizer inputs, no hold            the first stage samples a signal of another
+                                        domain at any time, and the second stage gives
+                                        it a cycle to settle
+======================================  ==================================================
+
 Bring-up runs the core on REFCLK with the PLL in reset. The host writes the
 dividers, releases the PLL reset, waits for LOCK, selects the PLL and sets RUN.
 The interlocks that keep this order are listed with the CONTROL register in the

@@ -25,8 +25,9 @@ chip-cts: $(CHIP_BUILD)/4_cts.odb
 chip-route: $(CHIP_BUILD)/5_route.odb
 chip-finish: $(CHIP_BUILD)/6_final.odb
 chip-eco: $(CHIP_BUILD)/6_eco.odb
+chip-gds: $(CHIP_BUILD)/6_eco.gds
 
-.PHONY: chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-eco chip-pictures chip-check chip-check-fault chip-early ci-chip
+.PHONY: chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-eco chip-gds chip-pictures chip-check chip-check-fault chip-early ci-chip
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-views: $(PARTITION_VIEWS)
 chip-floorplan: $(CHIP_BUILD)/2_1_floorplan.odb
@@ -152,6 +153,31 @@ $(CHIP_BUILD)/6_eco.odb: $(CHIP_BUILD)/stamps/eco
 
 $(CHIP_BUILD)/6_eco.def $(CHIP_BUILD)/6_eco.v: $(CHIP_BUILD)/6_eco.odb
 	@test -f $@
+
+# Layout: the chip's stream with every cell's, macro's and the partition's
+# layout, the PLL black box's pins, the seal ring and fill
+CHIP_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+CHIP_STREAM_ARGS := --top ludlow --map $(IHP_PLATFORM)/sg13g2.map \
+	--lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef --lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	--lef $(IHP_SRAM)/lef/$(CHIP_SRAM).lef --lef $(IHP_PLATFORM)/lef/sg13g2_io.lef \
+	--lef $(IHP_PLATFORM)/lef/bondpad_70x70.lef --lef views/pll/pll.lef --lef $(PARTITION_LEF) \
+	--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	--gds $(IHP_SRAM)/gds/$(CHIP_SRAM).gds --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+	--gds $(IHP_PLATFORM)/gds/bondpad_70x70.gds --gds $(CHIP_BUILD)/pll.gds --gds $(ENGINE_BUILD)/6_eco.gds
+
+$(CHIP_BUILD)/stamps/pll_gds: FORCE
+	@$(STAMP) $@ -- views/pll/pll.lef flow/ludlow/pll_layout.py
+
+$(CHIP_BUILD)/pll.gds: $(CHIP_BUILD)/stamps/pll_gds
+	$(call run_logged,$(STREAM_PYTHON) flow/ludlow/pll_layout.py $@ --lef views/pll/pll.lef,$(CHIP_BUILD)/logs/pll_gds.log,PLL black-box layout)
+
+$(CHIP_BUILD)/stamps/gds: $(CHIP_BUILD)/6_eco.def $(CHIP_BUILD)/pll.gds $(ENGINE_BUILD)/6_eco.gds FORCE
+	@$(STAMP) $@ --value "$(CHIP_STREAM_ARGS)" \
+		-- $(CHIP_BUILD)/6_eco.def $(CHIP_BUILD)/pll.gds $(ENGINE_BUILD)/6_eco.gds flow/ludlow/gds.py \
+		flow/dst_engine/stream.py $(PARTITION_LEF)
+
+$(CHIP_BUILD)/6_eco.gds: $(CHIP_BUILD)/stamps/gds
+	$(call run_logged,$(STREAM_PYTHON) flow/ludlow/gds.py $(CHIP_STREAM_ARGS) --threads 4 $(CHIP_BUILD)/6_eco.def $@,$(CHIP_BUILD)/logs/6_gds.log,chip layout stream)
 
 # Pictures of the placed chip for the run records
 chip-pictures: $(CHIP_BUILD)/3_place.odb

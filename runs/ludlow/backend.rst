@@ -1,0 +1,121 @@
+Chip from placement to layout
+=============================
+
+The placed chip is taken on by make targets that each read the checkpoint
+before them: ``chip-scan`` (3_scan.odb and the chain list), ``chip-cts``
+(4_1_cts.odb, then 4_cts.odb after the shift stage), ``chip-route``
+(5_route.odb), ``chip-finish`` (6_final.odb) and ``chip-eco`` (6_eco.odb,
+in two functional passes and a shift pass). Timing is in ns at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners. The flow's own sessions
+load both corners. Figures marked "one corner" come from a session with one
+corner loaded, as sign-off times.
+
+Core box
+--------
+
+The core box was resized from 2,100 x 2,000 um to 2,230 x 2,124 um (on the
+grid 2,229.60 x 2,120.58 um), so that the cells of both levels after routing
+and every SRAM fill 52% of the L. The partition's cells grew 18% from
+placement to its final database (347,704 to 408,899 um2), and the chip's were
+taken to grow alike from 231,608 um2. The die is 2,994 x 2,892 um. Every
+position counts from the core's lower left corner, so the macros and the
+partition keep their places, and the box grows to the east and north.
+
+Placement
+---------
+
+The first global route of the chip overflowed at 3,204 routing cells, 2,989
+of them with no capacity at all. Nearly all lay over the ring's middle
+strips. The placer had put cells into the 44 um gap between the two pairs of
+strips, which has no pins and opens only to the corridor, and a net from
+there to a channel must cross a strip, where Metal2 to Metal4 are blocked and
+Metal5 runs across. A placement blockage now covers the gap, and the global
+route has no overflow.
+
+Fences for the SPI target and registers (north of the partition), the
+serializer (east of the bit buffer) and the clock and reset units (the
+pocket) were tried with the gap blockage. The placer honours only exclusive
+regions, and since only registers keep their unit's name, an exclusive fence
+held the registers and pushed their logic out: the 32-bit cycle counter
+missed setup by 1.2 ns at the slow corner. The fences were taken out.
+
+The five cells of the core clock select are fixed in a row beside the PLL's
+CLKOUT pin, outside the keep-out. Placed by the tool they had landed 500 um
+away at the corridor's mouth, where the last mux drove the tree's first
+buffer through a 1 mm wire with a 1.3 ns slew.
+
+Scan
+----
+
+The 2,327 chip flops form four chains of 581 to 584, each from its SDATA pad
+into the partition's chain. Chain 0 takes all 110 REFCLK and 48 SCLK flops
+first and then core flops, so the chains cross between domains only at five
+links, into named head flops. The functional constraints bound those links
+like crossings (``constraints/ludlow_func.sdc``, Scan links between domains):
+the cells' scan-input checks carry no condition on SCAN_EN, and without the
+bound the timer timed them across asynchronous clocks, with slack down to
+-4.9 ns. Ten flops work on the falling edge and are marked in the chain list.
+The scan enable's fanout of about 2,300 is buffered in this stage with
+SCAN_EN's case analysis left out, which otherwise leaves it a constant and
+unbuffered (62 ns of slew).
+
+Clock trees
+-----------
+
+The core tree is built from a buf_16 beside the select. The tree builder
+stopped in its macro latency balancing (a crash in
+``LatencyBalancer::balanceLatencies``) with the partition on the tree, so the
+tree is built without insertion delays and the partition's clock pin is fed
+from the root through its own buf_16. The REFCLK registers get a branch of
+their own.
+
+In shift every domain runs on REFCLK, the core and SCLK flops through their
+test muxes and trees. Unbalanced, the REFCLK flops were 1.4 ns early and the
+SCLK flops 1.7 ns early against the core flops, and shift hold repair put
+181 delay cells on paths that the functional mode needs, one of which then
+missed setup by 0.27 ns. The shift stage now delays the REFCLK and SCLK tree
+heads until their registers' mean latency is within 0.25 ns of the core's.
+The SCLK registers' reset from CS_N gets the same delay, since the later
+SCLK edge otherwise left its removal check 1.0 ns short.
+
+=====================================  ==========  ==========
+shift latency at the slow corner       before      after
+=====================================  ==========  ==========
+REFCLK registers                       2.027       3.386
+SCLK registers                         1.740       3.254
+core registers                         3.459       3.459
+shift hold buffers                     181         32
+=====================================  ==========  ==========
+
+After the trees, one corner at a time, on placement parasitics:
+
+==========  ==========  ==========
+session     setup WNS   hold WNS
+==========  ==========  ==========
+func slow   +0.196      +0.031
+func fast   +2.862      +0.051
+shift slow  +2.323      +0.031
+shift fast  +3.831      +0.051
+==========  ==========  ==========
+
+DSD against DSDCLK reads +2.49 ns for setup and +2.96 ns for hold in that
+session at the slow corner, so the lines change within about 2.5 ns of the
+clock at the pins, against the 5 ns allowed (an estimate on placement
+parasitics). With both corners loaded the forwarded clock's latency mixes
+them and DSD reads about 2 ns short, so the flow's two-corner sessions leave
+DSD to sign-off.
+
+Routing and ECO
+---------------
+
+Global route has no overflow, and timing after its repair is +0.266 ns for
+setup and +0.119 ns for hold. The partition's edge gets 304 antenna diodes,
+since its abstract carries no antenna values. Detailed routing ends with no
+violation and no antenna net after two rounds (``runs/ludlow/route.txt``).
+
+Extracted, setup missed by 1.744 ns at the slow corner, on paths through
+sg13g2_buf_1 fanout buffers that placement repair had left driving 0.28 to
+0.42 pF of routed corridor wire. The ECO's first functional pass repaired
+slew, load and setup on the extracted wires and took the miss to 0.098 ns;
+its second pass takes what the first pass's new wires cost, and the shift
+pass repairs shift hold (``runs/ludlow/6_eco_*.txt``).
