@@ -222,6 +222,11 @@ $(ENGINE_BUILD)/stamps/gds: $(ENGINE_BUILD)/6_eco.def FORCE
 $(ENGINE_BUILD)/6_eco.gds: $(ENGINE_BUILD)/stamps/gds
 	$(call run_logged,$(STREAM_PYTHON) flow/dst_engine/stream.py $(ENGINE_STREAM_ARGS) $(ENGINE_BUILD)/6_eco.def $@,$(ENGINE_BUILD)/logs/6_gds.log,engine layout stream)
 
+# Picture of the routed partition for the run records
+.PHONY: engine-pictures
+engine-pictures: $(ENGINE_BUILD)/6_eco.gds
+	$(call run_logged,klayout -zz -r flow/dst_engine/route_picture.py -rd gds=$< -rd out=runs/dst_engine/route.png,$(ENGINE_BUILD)/logs/route_picture.log,engine routed picture)
+
 # Synthesis at another tap count, in a folder of its own: engine-synth-taps35
 ENGINE_VARIANT := $(ENGINE_BUILD)_taps
 .PRECIOUS: $(ENGINE_VARIANT)%/stamps/synth $(ENGINE_VARIANT)%/synth.v

@@ -5,10 +5,10 @@ Each row is a flow stage as last run, at the slow corner (1.08 V, 125 C) with
 the functional constraints, 5% derates and 0.33 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
-figures up to placement and global route come from the flow at commit
-``fd582ac``, and the partition's clock tree and routing from commit
-``5c7389a``. Sign-off's own timing run on the routed partition reads hold
--0.060 ns at the fast corner, with its own extraction.
+flow's sessions after the tree load both corners; "one corner" marks a
+session with one. The partition's figures come from commits ``5c7389a`` to
+``866ced4``, and the chip's from commit ``f2a5e1c``. The chip's sign-off run
+and what it leaves open are in ``ludlow/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ figures up to placement and global route come from the flow at commit
      - placement
      - +0.686
      - 0
-     - -0.761
+     - \-
      - \-
      - \-
      - 337,560
@@ -41,9 +41,9 @@ figures up to placement and global route come from the flow at commit
      - global route
      - +0.256
      - 0
-     - -0.755
+     - \-
      - 0
-     - not run
+     - \-
      - 337,560
    * - ``dst_engine``
      - clock tree
@@ -55,12 +55,28 @@ figures up to placement and global route come from the flow at commit
      - \-
    * - ``dst_engine``
      - detailed route, extracted
-     - +0.632
+     - +0.385
      - 0
-     - -0.024 (slow), -0.030 (fast)
+     - +0.031 (slow), -0.014 (fast)
      - 0
-     - 0 router markers; deck not run
+     - 0 router markers
+     - 408,899
+   * - ``dst_engine``
+     - ECO, extracted
+     - +0.884
+     - 0
+     - +0.210 (slow), +0.056 (fast)
      - \-
+     - 0 router markers
+     - 422,271
+   * - ``dst_engine``
+     - sign-off
+     - +0.883
+     - 0
+     - +0.049 (fast)
+     - \-
+     - kit deck: PASS
+     - 422,271
    * - ``ludlow``
      - synthesis
      - \-
@@ -71,12 +87,52 @@ figures up to placement and global route come from the flow at commit
      - 178,336 (10,062 cells)
    * - ``ludlow``
      - placement
-     - -1.402 (DSD), +0.090 (clk_core)
-     - -7.11
-     - -0.482
      - \-
      - \-
-     - 215,591
+     - \-
+     - \-
+     - \-
+     - 232,142
+   * - ``ludlow``
+     - clock tree, one corner
+     - +0.196
+     - 0
+     - +0.031 (slow), +0.051 (fast)
+     - \-
+     - \-
+     - \-
+   * - ``ludlow``
+     - global route
+     - +0.266
+     - 0
+     - +0.119 (fast)
+     - 0
+     - \-
+     - \-
+   * - ``ludlow``
+     - detailed route, extracted
+     - -1.744
+     - -22.227
+     - +0.154 (slow), +0.098 (fast)
+     - \-
+     - 0 router markers
+     - \-
+   * - ``ludlow``
+     - ECO, extracted
+     - +0.165
+     - 0
+     - +0.150 (slow), +0.066 (fast, shift)
+     - \-
+     - 0 router markers
+     - 263,679
+   * - both
+     - flat timing
+     - +0.165
+     - 0
+     - +0.066 (fast, shift)
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -90,11 +146,29 @@ Record                                 What it decided
 ``ludlow/ring_request.rst``            pipelined ring requests, so the chip's core
                                        clock is met at placement
 ``bench.rst``                          the testbench and its sign-off run
-``dst_engine/backend.rst``             scan chains, clock tree and routing of the
-                                       partition, and what is left
+``dst_engine/backend.rst``             scan chains, clock tree, routing, the clock
+                                       pin buffering, the ECO and sign-off of the
+                                       partition
+``ludlow/backend.rst``                 the core resize, the gap blockage, scan,
+                                       clock trees with shift balancing, routing,
+                                       the ECO, flat timing and sign-off of the chip
+``coverage.rst``                       the tests that took coverage over 90% and the
+                                       bench under 40 s
 =====================================  ==============================================
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit ``ae17230``: the last runs (the
+routed chip's timing, coverage at both levels and the core resize to 52%
+over the L) called for no RTL change. From now on an RTL change needs a
+reason from a report, a review or a failing test. The candidate changes
+that the runs have named so far are listed in ``signoff/pending`` (a stronger
+tri-state pad for MISO).
 
 The stage reports that the flow writes sit beside them: ``synth_cells.txt``,
 ``floorplan.txt``, ``place_timing.txt`` and ``global_route.txt`` for each
-level that has them, with the placed pictures ``dst_engine/place.png``,
-``dst_engine/global_route.png`` and ``ludlow/place.png``.
+level that has them, and the ECO records ``dst_engine/eco.txt`` and
+``ludlow/6_eco*.txt``, with the placed pictures ``dst_engine/place.png``,
+``dst_engine/global_route.png`` and ``ludlow/place.png``, and the routed
+pictures ``dst_engine/route.png`` and ``ludlow/route.png``.

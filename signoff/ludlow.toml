@@ -84,7 +84,7 @@ reason = "each output pad drives the 10 pF board load that the interface specifi
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_decode.u_stream.write_gray", "u_decode.u_stream.read_gray"]
+from = ["u_decode.u_stream.write_gray*_reg", "u_decode.u_stream.read_gray*_reg"]
 reason = "stream FIFO pointers, Gray-coded, each bit through a two-flop synchroniser"
 
 [[crossing]]
@@ -94,12 +94,12 @@ reason = "stream FIFO entries, read only once the synchronised write pointer cov
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spi.request_toggle", "u_spi.reply_toggle"]
+from = ["u_spi.request_toggle_reg", "u_spi.reply_toggle_reg"]
 reason = "SPI request and reply toggles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_spi.request_write", "u_spi.request_address", "u_spi.request_data", "u_spi.read_hold"]
+from = ["u_spi.request_write_reg", "u_spi.request_address*_reg", "u_spi.request_data*_reg", "u_spi.read_hold*_reg"]
 reason = "SPI request and read data, held from their toggle until the next one"
 
 [[crossing]]
@@ -109,29 +109,42 @@ reason = "SPI chip select, also watched on the core clock to release the SCLK si
 
 [[crossing]]
 scheme = "other"
-from = ["u_spi.sclk_enable"]
+from = ["u_spi.sclk_enable_reg"]
 reason = "the SCLK side's reset, released from a core register while CS_N is high and SCLK is idle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["pll_lock"]
+from = ["u_pll.LOCK"]
 reason = "PLL lock, asynchronous to every clock, watched on REFCLK and on the core clock"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clocks.lock_fail"]
-to = ["u_clocks.*stage*", "u_clocks.u_mux.pll_enable", "u_clocks.u_mux.u_pll_sync.*"]
+from = ["u_clocks.lock_fail_reg"]
+to = ["u_clocks.*stage*", "u_clocks.u_mux.pll_enable_reg", "u_clocks.u_mux.u_pll_sync.*"]
 reason = "a loss of lock resets the core side and the PLL side of the clock select"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_clocks.u_mux.pll_enable", "u_clocks.u_mux.ref_enable", "u_regs.clk_sel", "u_clocks.lock_fail"]
-reason = "clock select: each side's enable and the select reach the other side through a synchroniser"
+scheme = "other"
+from = ["u_clocks.u_mux.pll_enable_reg"]
+to = ["u_decode.u_engine.scan_in"]
+reason = "a scan link, from chain 1's last chip flop into the partition's chain; SCAN_EN holds the partition's scan flops on their data inputs in the functional mode, so scan_in is never read there"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.run", "u_clocks.stream_read_hold", "u_clocks.stream_clear", "u_clocks.hold_ack_ref",
-        "u_clocks.lock_lost_toggle", "u_clocks.u_stream_ref_reset.stage"]
+from = ["u_clocks.u_mux.pll_enable_reg", "u_clocks.u_mux.ref_enable_reg"]
+gated_by = ["u_regs.clk_sel_reg", "u_clocks.lock_fail_reg"]
+reason = "clock select: each side's enable reaches the other side through a synchroniser, gated there by the select register and the loss-of-lock clear, which the interlocks hold steady while a switch is under way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clk_sel_reg"]
+gated_by = ["u_clocks.u_mux.pll_enable_reg", "u_clocks.u_mux.ref_enable_reg", "u_clocks.lock_fail_reg"]
+reason = "clock select: the select register reaches each side's synchroniser, gated there by the other side's enable and the loss-of-lock clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.run_reg", "u_clocks.stream_read_hold_reg", "u_clocks.stream_clear_reg", "u_clocks.hold_ack_ref_reg",
+        "u_clocks.lock_lost_toggle_reg", "u_clocks.u_stream_ref_reset.stage*_reg"]
 reason = "RUN, the soft reset handshakes and the loss-of-lock toggle between REFCLK and the core clock"
 
 [[crossing]]
@@ -150,7 +163,7 @@ reason = "in test mode RST_N drives every reset directly and is held high throug
 [[inserted]]
 hold = { SCAN_EN = 0 }
 stage = "layout"
-reason = "scan flops replace the flops at the floorplan and the four chains are stitched after placement"
+reason = "scan flops replace the flops at the floorplan and the four chains are stitched after placement, each through the chip's flops into the partition's scan_in"
 
 # The floorplan check fails on settings that put a macro in the PLL keep-out
 [[fault]]

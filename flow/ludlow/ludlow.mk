@@ -27,7 +27,7 @@ chip-finish: $(CHIP_BUILD)/6_final.odb
 chip-eco: $(CHIP_BUILD)/6_eco.odb
 chip-gds: $(CHIP_BUILD)/6_eco.gds
 
-.PHONY: chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-eco chip-gds chip-pictures chip-check chip-check-fault chip-early ci-chip
+.PHONY: chip-route-pictures chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-eco chip-gds chip-pictures chip-check chip-check-fault chip-early ci-chip
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-views: $(PARTITION_VIEWS)
 chip-floorplan: $(CHIP_BUILD)/2_1_floorplan.odb
@@ -183,6 +183,11 @@ $(CHIP_BUILD)/6_eco.gds: $(CHIP_BUILD)/stamps/gds
 chip-pictures: $(CHIP_BUILD)/3_place.odb
 	$(call run_logged,$(CHIP_ENV) klayout -zz -r flow/ludlow/pictures.py -rd def_file=$(CHIP_BUILD)/3_place.def \
 		-rd out=runs/ludlow -rd lefs="$(PARTITION_LEF)",$(CHIP_BUILD)/logs/pictures.log,chip pictures)
+
+# Pictures of the finished chip
+chip-route-pictures: $(CHIP_BUILD)/6_eco.odb
+	$(call run_logged,$(CHIP_ENV) klayout -zz -r flow/ludlow/pictures.py -rd def_file=$(CHIP_BUILD)/6_eco.def \
+		-rd out=runs/ludlow -rd name=route -rd lefs="$(PARTITION_LEF)",$(CHIP_BUILD)/logs/route_pictures.log,chip routed pictures)
 
 # Floorplan and scan check of both levels' placed databases and settings
 FLOORPLAN_CHECK = $(OPENROAD_RUN) -python flow/check/floorplan_check.py \

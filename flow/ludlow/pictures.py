@@ -4,7 +4,10 @@ import os
 
 import pya
 
-# def_file, out and lefs come from klayout's -rd options
+# def_file, out and lefs come from klayout's -rd options, and name too
+# (place unless given), which also draws the signal layers of a routed DEF
+if "name" not in globals():
+    name = "place"
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2/lef/"
 sram = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_sram/lef/"
 lef_files = [
@@ -42,6 +45,8 @@ styles = {
     "TopMetal1": (0x60a0e0, 9),
     "Metal5": (0xb070c0, 9),
 }
+if name != "place":
+    styles.update({"Metal2": (0x40a040, 9), "Metal3": (0x4040d0, 9), "Metal4": (0xc0c040, 9)})
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
@@ -60,8 +65,8 @@ os.makedirs(out, exist_ok=True)
 
 # Whole chip
 view.zoom_fit()
-view.save_image(os.path.join(out, "place.png"), 1000, 1000)
-print(f"pictures: {out}/place.png")
+view.save_image(os.path.join(out, f"{name}.png"), 1000, 1000)
+print(f"pictures: {out}/{name}.png")
 
 # The PLL's corner: keep-out, analog supplies, clocking pocket and REFCLK pad
 top = layout.top_cell()
@@ -73,5 +78,5 @@ if pll is None:
     raise SystemExit("pictures: no PLL instance in the layout")
 corner = pya.DBox(pll.left - 260.0, pll.bottom - 260.0, pll.left + 1000.0, pll.bottom + 1000.0)
 view.zoom_box(corner)
-view.save_image(os.path.join(out, "place_pll_corner.png"), 1000, 1000)
-print(f"pictures: {out}/place_pll_corner.png")
+view.save_image(os.path.join(out, f"{name}_pll_corner.png"), 1000, 1000)
+print(f"pictures: {out}/{name}_pll_corner.png")

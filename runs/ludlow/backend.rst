@@ -17,7 +17,7 @@ The core box was resized from 2,100 x 2,000 um to 2,230 x 2,124 um (on the
 grid 2,229.60 x 2,120.58 um), so that the cells of both levels after routing
 and every SRAM fill 52% of the L. The partition's cells grew 18% from
 placement to its final database (347,704 to 408,899 um2), and the chip's were
-taken to grow alike from 231,608 um2. The die is 2,994 x 2,892 um. Every
+taken to grow alike from 231,608 um2 at the placement before the resize. The die is 2,994 x 2,892 um. Every
 position counts from the core's lower left corner, so the macros and the
 partition keep their places, and the box grows to the east and north.
 
@@ -115,7 +115,65 @@ violation and no antenna net after two rounds (``runs/ludlow/route.txt``).
 
 Extracted, setup missed by 1.744 ns at the slow corner, on paths through
 sg13g2_buf_1 fanout buffers that placement repair had left driving 0.28 to
-0.42 pF of routed corridor wire. The ECO's first functional pass repaired
-slew, load and setup on the extracted wires and took the miss to 0.098 ns;
-its second pass takes what the first pass's new wires cost, and the shift
-pass repairs shift hold (``runs/ludlow/6_eco_*.txt``).
+0.42 pF of routed corridor wire. The ECO repairs slew, load and setup on the
+extracted wires in a first functional pass, what that pass's new wires cost
+in a second, and shift hold in a third, each routing its own changes with no
+violation and no antenna net (``runs/ludlow/6_eco_func1.txt``,
+``6_eco_func2.txt``, ``6_eco.txt``):
+
+==================  ==========  ==========  ==========  ==========
+stage               slow setup  slow hold   fast setup  fast hold
+==================  ==========  ==========  ==========  ==========
+routed, extracted   -1.744      +0.154      +3.196      +0.098
+ECO func pass 1     +0.166      +0.150      +3.179      +0.097
+ECO func pass 2     +0.165      +0.150      +3.180      +0.097
+ECO shift pass      +2.047      +0.150      +3.971      +0.066
+==================  ==========  ==========  ==========  ==========
+
+The last row is in the shift mode, the others in the functional mode, all
+with both corners loaded and the flow's constraints (DSD left out).
+
+Checks on the final databases
+-----------------------------
+
+``tests/flat/run.sh`` times both levels' final netlists and extracted wires
+in one session a mode and corner, and passes:
+
+==========  ==========  ==========  ==========  ==========
+session     setup WNS   hold WNS    recovery    removal
+==========  ==========  ==========  ==========  ==========
+func slow   +0.165      +0.150      +1.807      +0.737
+func fast   +3.180      +0.069      +7.563      +0.212
+shift slow  +2.047      +0.150      +2.729      +0.425
+shift fast  +6.509      +0.066      +3.971      +1.324
+==========  ==========  ==========  ==========  ==========
+
+Its first real run joined none of the partition's 303 pins to the chip's
+nets, because the extractor writes the instance as ``u_decode\.u_engine``;
+the stitch now compares names without the escapes. At the slow corner the
+core clock reaches the chip's registers at 3.21 ns on average and the
+partition's at 3.77 ns, so the partition's registers run 0.55 ns late, a
+figure that the root-fed partition clock leaves and that the timing above
+includes.
+
+``tests/scan/run.sh chip`` shifts through the four chains of the final chip
+netlist into the partition's and passes, with the PLL's RESET high at every
+edge in test mode. ``flow/check/utilization.py`` gives 52.1% over the L on
+the final databases; with the old core box given to it
+(``--core-size "2100 1999.62"``) it fails at 58.9%, and on a missing
+database it fails too.
+
+Sign-off
+--------
+
+``signoff run signoff/ludlow.toml --record`` on the ECO database passes
+slack in both modes at every corner, with DSD inside its window, and passes
+constraints, exceptions, placement, macros, grid, antenna, corners,
+parasitics, bench, coverage and mutants. Crossings pass once the entries
+name the final netlist's registers (``_reg``) and the clock select's
+synchronizers list the select register and the loss-of-lock clear as their
+gates. What stays open is in ``signoff/pending``: the MISO pad's load,
+buffers over their load limit, two groups of port registers off the mean
+clock arrival, and three faults of the command (the analog pad model in the
+gate-level bench, macro pins in the equivalence check, and the pad ports on
+TopMetal2 in the top-layer rule).

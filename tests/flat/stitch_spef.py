@@ -147,8 +147,10 @@ class Stitch:
             for net in self.chip.nets:
                 count = 0
                 for entry in net["conn"]:
-                    if entry[0] == "*I" and entry[1].startswith(self.instance_pin):
-                        port = port_key(entry[1][len(self.instance_pin):])
+                    # The extractor escapes the instance's hierarchy dots
+                    pin = port_key(entry[1])
+                    if entry[0] == "*I" and pin.startswith(self.instance_pin):
+                        port = pin[len(self.instance_pin):]
                         count += 1
                         chip_ports[port] = (net["name"], count * NODE_STRIDE)
         for net in self.partition.nets:
@@ -187,8 +189,8 @@ class Stitch:
         return self.prefix + name
 
     def chip_node(self, name):
-        if name.startswith(self.instance_pin):
-            port = port_key(name[len(self.instance_pin):])
+        if port_key(name).startswith(self.instance_pin):
+            port = port_key(name)[len(self.instance_pin):]
             chip_net, offset = self.chip_ports[port]
             return f"{chip_net}:{offset}"
         return name
@@ -234,7 +236,7 @@ class Stitch:
             flat = {"name": net["name"],
                     "total": net["total"] * chip.cap_factor,
                     "conn": [entry for entry in net["conn"]
-                             if not (entry[0] == "*I" and entry[1].startswith(self.instance_pin))],
+                             if not (entry[0] == "*I" and port_key(entry[1]).startswith(self.instance_pin))],
                     "cap": self.elements(net["cap"], self.chip_node, chip.cap_factor, True),
                     "res": self.elements(net["res"], self.chip_node, chip.res_factor)}
             for part in joined.get(net["name"], []):
