@@ -57,7 +57,7 @@ the floorplan check), each seen to fail on a bad input; the core resize to
 At the partition every sign-off check passes except electrical: two buffers
 that the ECO added drive 335 and 315 fF against 300 once routed. At the chip,
 slack, constraints, exceptions, crossings, placement, macros, grid, antenna,
-corners, parasitics, bench, coverage and mutants pass.
+corners, parasitics, LVS, bench, coverage and mutants pass.
 
 Open, each with its figure and cause in `signoff/pending`:
 - Chip electrical: MISO's tri-state pad drives 10.25 pF against its table's
@@ -74,7 +74,9 @@ Open, each with its figure and cause in `signoff/pending`:
   compares the partition's scan inputs, which the chains rewire (`tool:`).
 - Chip routing: the 28 signal ports sit on the bond pads' TopMetal2, which the
   top-layer rule counts (`tool:`).
-- Chip DRC and LVS: see `signoff/pending` for the state of the deck runs.
+- Chip DRC: see `signoff/pending` for the state of the deck's run. Chip LVS
+  passes, with the PLL and the partition as black boxes (the partition's own
+  run passed its LVS).
 - The partition's two ECO buffers over their load limit, and with them the
   chip's levels check.
 
@@ -96,7 +98,8 @@ simulation, both levels' flows through placement with their checks, the
 testbench under `signoff run --only lock,design,bench`, the mutants and
 coverage under `signoff run --only mutants` and `--only coverage` at both
 levels, and `signoff run --early` on both placed databases, and ends with a
-line `ci: N passed, M failed`. It takes about half an hour, over the 20
+line `ci: N passed, M failed`. A fresh clone of commit `abfcbc3` with an
+empty HOME gave `ci: 15 passed, 0 failed` in about 24 minutes, over the 20
 minutes aimed at.
 
 The flow stages are make targets, each redone only when the content of its
