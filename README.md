@@ -23,13 +23,13 @@ The design is not signed off: both levels have been taken to GDS and through
 every sign-off check, and the misses are listed below and in
 `signoff/pending`. The partition's figures come from `signoff run
 signoff/dst_engine.toml --record` on its ECO database at commit `866ced4`
-(`runs/signoff.csv`), and the chip's from the flow, the project's own checks
-and `signoff run signoff/ludlow.toml` at commit `f2a5e1c`.
+(`runs/signoff.csv`), and the chip's from its flow at commit `f2a5e1c` and from the project's own
+checks and `signoff run signoff/ludlow.toml --record` at commit `abfcbc3`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.33 ns uncertainty | slack >= 0 | partition +0.883 ns (sign-off); chip +0.165 ns, flat across both levels +0.165 ns | `runs/dst_engine/backend.rst`, `runs/ludlow/6_eco_func2.txt`, `tests/flat` |
-| Hold, fast corner | slack >= 0 | partition +0.049 ns (sign-off); chip passes sign-off's slack check in both modes; flat +0.069 ns (func), +0.066 ns (shift) | as above |
+| Core clock, slow corner, 5% OCV, 0.33 ns uncertainty | slack >= 0 | partition +0.883 ns, chip +0.165 ns (sign-off at each level); flat across both levels +0.165 ns | `runs/signoff.csv`, `runs/ludlow/backend.rst` |
+| Hold, fast corner | slack >= 0 | partition +0.049 ns, chip +0.066 ns (sign-off, worst of both modes); flat +0.069 ns (func), +0.066 ns (shift) | as above |
 | Shift at 20 MHz | slack >= 0 | flat: setup +2.047 ns, hold +0.066 ns | `tests/flat` |
 | Sustained decode | <= 4.25 cycles a bit over >= 40,000 cycles | 3.000 (45,912 cycles, 15,304 bits) | sign-off bench run, `runs/signoff.csv` |
 | DSD within 5 ns of DSDCLK | 5 ns | passes sign-off's slack check at every corner; +2.49 ns setup and +2.96 ns hold at the slow corner after the clock tree (an estimate on placement parasitics) | `runs/ludlow/backend.rst` |
@@ -74,9 +74,10 @@ Open, each with its figure and cause in `signoff/pending`:
   compares the partition's scan inputs, which the chains rewire (`tool:`).
 - Chip routing: the 28 signal ports sit on the bond pads' TopMetal2, which the
   top-layer rule counts (`tool:`).
-- Chip DRC: see `signoff/pending` for the state of the deck's run. Chip LVS
-  passes, with the PLL and the partition as black boxes (the partition's own
-  run passed its LVS).
+- Chip DRC: the kit's deck leaves 46 markers of four rules, 44 of them fill
+  spacing on Metal2 and Metal3 from the project's own fill, one Metal4
+  coverage window and one NW.b1. Chip LVS passes, with the PLL and the
+  partition as black boxes (the partition's own run passed its LVS).
 - The partition's two ECO buffers over their load limit, and with them the
   chip's levels check.
 
