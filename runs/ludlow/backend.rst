@@ -177,3 +177,12 @@ buffers over their load limit, two groups of port registers off the mean
 clock arrival, and three faults of the command (the analog pad model in the
 gate-level bench, macro pins in the equivalence check, and the pad ports on
 TopMetal2 in the top-layer rule).
+
+The deck left 46 markers of four rules: fill spacing on Metal2 (13) and
+Metal3 (31), Metal4 coverage under 25% in one 800 um window, and one NW.b1
+at (1166.6, 1499.4), at the corner of the second ring strip. The 813 markers
+where a bond pad meets its I/O cell are not counted by the command. The GDS
+of that run was streamed while the fill in ``flow/ludlow/gds.py`` was still
+being worked on, by a state of the script later than the one committed
+here, so the DRC figures rest on that state. Streaming again with the
+committed script and running the deck on it is open.
