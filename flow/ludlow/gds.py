@@ -35,6 +35,7 @@ TOP_FILL_SPACE = 3.0  # TM1Fil.b, TM2Fil.b
 TOP_FILL_SPACE_TO_METAL = 3.0  # TM1Fil.c, TM2Fil.c
 TOP_FILL_SPACE_TO_TRANS = 4.9  # TM1Fil.d, TM2Fil.d
 SEAL_SPACE = 4.9  # Seal.b
+GRID = 0.005  # OffGrid
 
 # Layers, as in the kit's layer map and layer properties
 ACTIV_FILL = (1, 22)
@@ -54,21 +55,24 @@ METALS = {
 }
 DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
 
-# Fill patterns, in um: shapes on a footprint, stepped at a pitch
-# Activ crosses under a GatPoly bar that overhangs it on both ends, as in the
-# kit's Magic fill, so that the two layers share their sites. Metal takes
-# large squares on a grid from the die's corner. Metal1 and Metal2 then take
-# smaller squares, each aligned to its own free area, between the cells' rails
-# and pins. The upper metals skip that pass, because it took Metal5 to 56% of
-# the die on the placed chip, close to the 60% limit before any routing.
+# Fill patterns in um, each a set of shapes stepped at a pitch
+# Activ sits under a GatPoly bar that overhangs it at both ends, as in the
+# kit's Magic fill. After the large squares, the lower metals take smaller
+# squares and strips, each aligned to its own free area: the large squares
+# alone left Metal3 at 21% and Metal4 at 24.9% beside the partition on the
+# routed chip. Metal4 stops after the squares and Metal5 takes the large ones
+# only, because each further pass took the layer towards the 60% limit
+# (Metal4 57.7% with all three, Metal5 56% with two on the placed chip).
 ACTIV_PASSES = [
     {"shapes": [(ACTIV_FILL, (0.2, 0.0, 4.8, 5.0)), (GATPOLY_FILL, (0.0, 1.0, 5.0, 4.0))], "pitch": (6.0, 6.4)},
 ]
 METAL_PASSES = [
     {"size": (3.5, 3.5), "pitch": (5.0, 5.0)},
     {"size": (2.0, 2.0), "pitch": (2.5, 2.5)},
+    {"size": (4.0, 1.0), "pitch": (4.5, 1.5)},
 ]
-SECOND_PASS_METALS = ("Metal1", "Metal2")
+METAL_PASS_COUNT = {"Metal1": 3, "Metal2": 3, "Metal3": 3, "Metal4": 2, "Metal5": 1}
+VERTICAL_METALS = ("Metal2", "Metal4")
 TOP_METAL_PASSES = [
     {"size": (5.0, 10.0), "pitch": (8.05, 13.05)},
 ]
@@ -79,6 +83,8 @@ def check_patterns():
     problems = []
 
     def check(name, box, pitch, width_min, width_max, space):
+        if any(abs(value / GRID - round(value / GRID)) > 1e-6 for value in box + pitch):
+            problems.append(f"{name} is off the {GRID} um grid")
         for size, step in ((box[2] - box[0], pitch[0]), (box[3] - box[1], pitch[1])):
             if not width_min <= size <= width_max:
                 problems.append(f"{name} is {size:g} um wide")
@@ -101,7 +107,7 @@ def check_patterns():
         box = (0, 0) + step["size"]
         check("top metal fill", box, step["pitch"], TOP_FILL_WIDTH_MIN, TOP_FILL_WIDTH_MAX, TOP_FILL_SPACE)
     for problem in problems:
-        print(f"gds: ERROR, {problem}")
+        log(f"ERROR, {problem}")
     if problems:
         sys.exit("gds: FAIL, the fill patterns break the kit's fill rules")
 
@@ -279,11 +285,17 @@ def fill_tile(job):
     free = db.Region(tile.enlarged(-half, -half)) & spec["allowed"]
     free -= blocked
 
+    # Fill in units of the grid, so that every placement lands on it
+    # The free area first shrinks by one grid step, so that rounding it to
+    # the coarser unit can never bring a fill shape closer to its neighbours.
+    grid = um(GRID)
+    to_grid = db.ICplxTrans(1.0 / grid)
+    free = free.sized(-grid).transformed(to_grid)
+
     # Fill pass by pass, each in what the one before left
     scratch = db.Layout()
-    scratch.dbu = layout.dbu
     placed = []
-    margin = db.Vector(spec["space"], spec["space"])
+    margin = db.Vector(spec["space"], spec["space"]) / grid
     for number, step in enumerate(spec["passes"]):
         if free.is_empty():
             break
@@ -291,18 +303,63 @@ def fill_tile(job):
         pattern = scratch.create_cell(f"pattern{number}")
         left = db.Region()
         untouched = db.Region()
-        host.fill_region(free, pattern.cell_index(), step["footprint"], db.Vector(step["pitch"][0], 0),
-                         db.Vector(0, step["pitch"][1]), step["origin"], left, margin, untouched)
-        for instance in host.each_inst():
-            array = instance.cell_inst
-            disp = array.trans.disp
-            if array.is_regular_array():
-                placed.append((number, disp.x, disp.y, array.a.x, array.a.y, array.b.x, array.b.y,
-                               array.na, array.nb))
-            else:
+        origin = step["origin"]
+        if origin is not None:
+            origin = to_grid * origin
+        host.fill_region(free, pattern.cell_index(), step["footprint"].transformed(to_grid),
+                         db.Vector(step["pitch"][0] // grid, 0), db.Vector(0, step["pitch"][1] // grid),
+                         origin, left, margin, untouched)
+        footprint = step["footprint"].transformed(to_grid)
+        if origin is not None:
+            for instance in host.each_inst():
+                array = instance.cell_inst
+                disp = array.trans.disp * grid
+                if array.is_regular_array():
+                    placed.append((number, disp.x, disp.y, array.a.x * grid, array.a.y * grid,
+                                   array.b.x * grid, array.b.y * grid, array.na, array.nb))
+                else:
+                    placed.append((number, disp.x, disp.y, 0, 0, 0, 0, 1, 1))
+        else:
+            boxes = []
+            for instance in host.each_inst():
+                array = instance.cell_inst
+                columns, rows = (array.na, array.nb) if array.is_regular_array() else (1, 1)
+                for column in range(columns):
+                    for row in range(rows):
+                        boxes.append(footprint.moved(array.trans.disp + array.a * column + array.b * row))
+            for box in spaced(boxes, spec["space"] // grid):
+                disp = (box.p1 - footprint.p1) * grid
                 placed.append((number, disp.x, disp.y, 0, 0, 0, 0, 1, 1))
         free = left + untouched
     return name, placed
+
+
+def spaced(boxes, space):
+    # Separate parts of the free area are filled each on its own grid, so two
+    # shapes across a narrow neck can come too close. Keep each such group's
+    # shapes only while they stay the fill space apart.
+    half = (space + 1) // 2
+    grown = db.Region()
+    grown.merged_semantics = False
+    for box in boxes:
+        grown.insert(box.enlarged(half, half))
+    crowded = grown.merged().interacting(grown, 2)
+    if crowded.is_empty():
+        return boxes
+    near = [polygon.bbox().enlarged(-half, -half) for polygon in grown.interacting(crowded).each()]
+    crowded_boxes = {box.to_s() for box in near}
+    kept = [box for box in boxes if box.to_s() not in crowded_boxes]
+    chosen = []
+    for box in near:
+        if all(gap(box, other) >= space for other in chosen):
+            chosen.append(box)
+    return kept + chosen
+
+
+def gap(first, second):
+    dx = max(0, second.left - first.right, first.left - second.right)
+    dy = max(0, second.bottom - first.top, first.bottom - second.top)
+    return (dx * dx + dy * dy) ** 0.5
 
 
 def fill_specs(layout, allowed_feol, allowed_metal, die):
@@ -353,7 +410,9 @@ def fill_specs(layout, allowed_feol, allowed_metal, die):
         if index(TRANS) is not None:
             blockers.append((index(TRANS), um(trans_space)))
 
-        steps = METAL_PASSES if name in SECOND_PASS_METALS else METAL_PASSES[:1]
+        steps = METAL_PASSES[:METAL_PASS_COUNT.get(name, 1)]
+        if name in VERTICAL_METALS:
+            steps = [{"size": step["size"][::-1], "pitch": step["pitch"][::-1]} for step in steps]
         if top_metal:
             steps = TOP_METAL_PASSES
 
@@ -447,6 +506,8 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"gds: {args.top} is not in {args.def_file}")
+    if abs(layout.dbu - 0.001) > 1e-9:
+        sys.exit(f"gds: {args.def_file} is in units of {layout.dbu} um, where 0.001 is expected")
     die = die_area(args.def_file)
 
     # Empty the LEF abstracts, keeping the vias, and merge the real layouts
@@ -495,6 +556,7 @@ def main():
         keepout = um(args.pll_keepout)
         pll_zone = db.Region(pll[0].bbox().enlarged(keepout, keepout))
         allowed_metal = inner.sized(-um(SEAL_SPACE)) - pll_zone
+        # Activ and GatPoly stay off every instance, vias included
         cells = db.Region()
         for instance in final_top.each_inst():
             cells.insert(instance.bbox())

@@ -183,6 +183,11 @@ Metal3 (31), Metal4 coverage under 25% in one 800 um window, and one NW.b1
 at (1166.6, 1499.4), at the corner of the second ring strip. The 813 markers
 where a bond pad meets its I/O cell are not counted by the command. The GDS
 of that run was streamed while the fill in ``flow/ludlow/gds.py`` was still
-being worked on, by a state of the script later than the one committed
-here, so the DRC figures rest on that state. Streaming again with the
-committed script and running the deck on it is open.
+being worked on, so the DRC figures rest on that state of the script. The
+script as committed now keeps metal fill 0.42 um from other fill (MFil.b),
+adds smaller squares where a window fell short, and places fill on the 5 nm
+grid. On the chip's final DEF its stream passes every global and 800 um
+window rule of the kit's density deck (Activ 38.7%, GatPoly 19.3%, Metal1 to
+Metal5 43 to 54%, TopMetal1 46.4%, TopMetal2 39.8%) and gives no marker in
+the deck's fill and seal-ring tables. The full deck has not run on that
+stream yet.

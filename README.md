@@ -77,8 +77,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - Chip DRC: the kit's deck leaves 46 markers of four rules, 44 of them fill
   spacing on Metal2 and Metal3 from the project's own fill, one Metal4
   coverage window and one NW.b1. That GDS was streamed by a development state
-  of `flow/ludlow/gds.py`, not the committed one; the deck has not yet run on
-  the committed script's stream. Chip LVS passes, with the PLL and the
+  of `flow/ludlow/gds.py`. The committed script's stream passes the kit's
+  density deck and its fill and seal-ring tables, and the full deck has not
+  yet run on it. Chip LVS passes, with the PLL and the
   partition as black boxes (the partition's own run passed its LVS).
 - The partition's two ECO buffers over their load limit, and with them the
   chip's levels check.
