@@ -519,10 +519,11 @@ edge, so that the PLL's reference pin sees a transition under 0.4 ns.
 Floorplan
 ---------
 
-Coordinates are in the core box, origin at its lower left. The box is about
-2,100 x 2,000 um until RTL freeze, when it is resized so that the standard
-cells of both levels and all SRAMs fill 52% of the L, the box less the PLL and
-its keep-out.
+Coordinates are in the core box, origin at its lower left. The box is
+2,229.60 x 2,120.58 um on the row and track grid, sized at RTL freeze so that
+the standard cells of both levels and all SRAMs fill 52% of the L, the box
+less the PLL and its keep-out, once both levels are routed. The die is
+2,994 x 2,892 um.
 
 ============================  =====================================================
 Region                        Place
@@ -546,4 +547,7 @@ and is kept open. The partition's ``tw_``, ``fp_``, ``cs_`` and ``eng_`` pins an
 on its west edge, facing the corridor, and clk, rst_n, scan_en, test_mode and
 the ``db_`` pins on its south edge, toward the bit buffer. scan_out is on the east
 edge. Signals route on Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2,
-with Metal5 straps over the SRAMs, and AVDD stays off the core grid.
+with Metal5 straps over the SRAMs, and AVDD stays off the core grid. No cell
+is placed in the 44 um gap between the two pairs of ring strips, which has no
+pins and opens only to the corridor. Fill is kept out of the PLL and of a
+40 um band around it on every side, on every layer.
