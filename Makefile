@@ -155,7 +155,7 @@ $(ENGINE_BUILD)/stamps/route: $(ENGINE_BUILD)/4_clock_slew.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments antenna_diode \
 		antenna_route_rounds route_threads route_iterations route_slack_limit setup_margin hold_margin route_hold_margin \
 		clock_slew_limit hold_delay_cells \
-		-- $(ENGINE_BUILD)/4_clock_slew.odb flow/dst_engine/route.tcl flow/dst_engine/summary.tcl \
+		-- $(ENGINE_BUILD)/4_clock_slew.odb flow/dst_engine/route.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl flow/common/reports.tcl flow/common/checks.tcl $(ENGINE_SDC)
 
 $(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/stamps/route
@@ -178,11 +178,16 @@ $(ENGINE_BUILD)/stamps/eco: $(ENGINE_BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func eco_hold_margin eco_slew_margin eco_cap_margin hold_delay_cells antenna_diode antenna_route_rounds \
 		fill_cells route_threads route_iterations \
 		-- $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/5_route_slow.spef $(ENGINE_BUILD)/5_route_fast.spef \
-		flow/dst_engine/eco.tcl flow/dst_engine/summary.tcl \
+		flow/dst_engine/eco.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl flow/common/sizing.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl flow/common/checks.tcl $(ENGINE_SDC)
 
+# The second pass sizes up the drivers that the first one's new wires put
+# over a limit.
 $(ENGINE_BUILD)/6_eco.odb: $(ENGINE_BUILD)/stamps/eco
-	$(call run_logged,$(ENGINE_ENV) $(OPENROAD_RUN) flow/dst_engine/eco.tcl,$(ENGINE_BUILD)/logs/6_eco.log,engine ECO)
+	$(call run_logged,$(ENGINE_ENV) ECO_REPAIR=full ECO_INPUT=6_final ECO_WIRES=5_route ECO_OUTPUT=6_eco_1 \
+		$(OPENROAD_RUN) flow/dst_engine/eco.tcl,$(ENGINE_BUILD)/logs/6_eco_1.log,engine ECO pass 1)
+	$(call run_logged,$(ENGINE_ENV) ECO_REPAIR=sizing ECO_INPUT=6_eco_1 ECO_WIRES=6_eco_1 ECO_OUTPUT=6_eco \
+		$(OPENROAD_RUN) flow/dst_engine/eco.tcl,$(ENGINE_BUILD)/logs/6_eco.log,engine ECO pass 2)
 
 $(ENGINE_BUILD)/6_eco.def $(ENGINE_BUILD)/6_eco.v: $(ENGINE_BUILD)/6_eco.odb
 	@test -f $@

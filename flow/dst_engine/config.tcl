@@ -90,9 +90,11 @@ set clock_slew_buffer sg13g2_buf_8
 # ECO on the routed layout
 # Hold at the ports misses by up to 0.02 ns at the fast corner once the
 # budgets count from the routed clock, and three pins miss their slew limit
-# by 0.03 ns. The new buffers' loads are estimated before they are routed,
-# and two came out 5 and 13% over their limit, hence the load margin.
-# Margins are in ns and in percent of the limit.
+# by 0.03 ns. The buffers that the repair adds are estimated before they are
+# routed, and two came out 5 and 13% over their load limit. A load margin of
+# 40% left as many, so the second pass sizes up the drivers that the routed
+# wires put over a limit instead. Margins are in ns and in percent of the
+# limit.
 set eco_hold_margin 0.05
 set eco_slew_margin 10
 set eco_cap_margin 20

@@ -1,0 +1,87 @@
+# Driver sizing on extracted wires
+
+# Pins over their slew or load limit, less those that match a pattern in skip
+proc limit_violators {skip} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set skipped 0
+        foreach pattern $skip {
+            if {[string match $pattern $name]} {
+                set skipped 1
+            }
+        }
+        if {!$skipped} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The next stronger cell of a cell's family, or nothing
+proc stronger_cell {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells */${stem}*] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other] && $other > $drive
+            && ($best eq "" || $other < $best_drive) && ![get_property $cell dont_use]} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+# Size up the drivers of pins that the extracted wires put over a limit
+# A new buffer's load is known only once its wires are routed, and sizing
+# its driver keeps those wires, where another buffer would not. Returns the
+# number of cells resized.
+proc size_up_drivers {skip rounds} {
+    set resized 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set drivers {}
+        foreach name [limit_violators $skip] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} {
+                error "sizing: no pin $name"
+            }
+            if {[get_property $pin direction] ne "output"} {
+                set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            }
+            foreach driver $pin {
+                lappend drivers [get_name [get_cells -of_objects $driver]]
+            }
+        }
+        set drivers [lsort -unique $drivers]
+        if {![llength $drivers]} {
+            break
+        }
+        set changed 0
+        foreach name $drivers {
+            set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+            set master [get_name [get_lib_cells -of_objects $cell]]
+            set stronger [stronger_cell $master]
+            if {$stronger eq ""} {
+                puts "sizing: $name ($master) has no stronger cell"
+                continue
+            }
+            replace_cell $cell $stronger
+            puts "sizing: $name from $master to $stronger"
+            incr changed
+        }
+        incr resized $changed
+        if {!$changed} {
+            break
+        }
+    }
+    return $resized
+}
