@@ -149,7 +149,9 @@ set ::partition_origin {1050.0 420.0}
 set ::corridor {805.0 360.0 1050.0}
 
 # Macro halo for cutting rows
-set ::macro_halo 2.0
+# At 2.0 um a row 2.18 um above a ring strip stayed whole, and a cell at the
+# strip's corner broke the kit's NWell spacing to the SRAM (NW.b1, 1.8 um).
+set ::macro_halo 2.5
 
 # Power grid
 set ::ring_width 5.0
@@ -220,6 +222,12 @@ set ::cts_cluster_size 8
 set ::cts_cluster_diameter 60
 set ::cts_buffer_distance 100
 
+# Clock gates of port registers that move up the core tree, until those
+# registers arrive within the tolerance after the core registers' mean, in ns
+set ::port_clock_gates {u_decode.u_serializer.u_out_gate.icg}
+set ::port_clock_registers {u_decode.u_serializer.dsd*_reg/CLK}
+set ::port_clock_tolerance 0.2
+
 # In shift the REFCLK and SCLK registers are delayed at their tree heads
 # (driver pins) to meet the core registers within the tolerance, in ns
 set ::shift_balance_heads {clk_ref ref_register_clock_buffer/X clk_spi u_spi.u_sclk_test_mux/X}
@@ -227,6 +235,11 @@ set ::shift_balance_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 set ::shift_balance_tolerance 0.25
 set ::shift_balance_steps 8
 set ::shift_balance_resets {clk_spi}
+
+# Registers clocked ahead of the trees, which get delay cells on their clock
+# in shift until they are within the limit of the mean, in ns
+set ::shift_early_registers {u_clocks.u_mux.u_pll_sync.*_reg/CLK u_clocks.u_mux.ref_enable_reg/CLK}
+set ::shift_early_limit 1.0
 
 # Timing repair after the trees, in ns
 set ::setup_margin 0.05
@@ -254,8 +267,15 @@ set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed layout
 # Routed wires in the corridor detour, and the fanout buffers that placement
-# repair left on them missed setup by up to 1.7 ns once extracted. Margins
-# are in ns and in percent of the limit.
+# repair left on them missed setup by up to 1.7 ns once extracted. The
+# buffers that the ECO adds drove up to 360 fF against 300 once routed, so
+# the last functional pass sizes up the drivers that the routed wires put
+# over a limit, and adds no buffer but for hold. Margins are in ns and in
+# percent of the limit.
 set ::eco_hold_margin 0.05
 set ::eco_slew_margin 10
 set ::eco_cap_margin 20
+
+# Leave out of the ECO's own counts the output pads' board-facing pins
+# Each drives the 10 pF board load, above its own Liberty limits.
+set ::board_pad_pins {pad_*/pad}

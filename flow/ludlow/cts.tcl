@@ -132,6 +132,52 @@ foreach corner {slow fast} {
         $corner $least $mean $most $count [expr {[dict get $partition_arrival $corner] * 1e9}]]
 }
 
+# Hang the port registers' clock gates nearer the root of the core tree
+# Behind the serializer's gate and its own small tree the DSD registers
+# arrived 0.7 ns after the core registers' mean at the slow corner, beyond
+# what the port budgets allow. Each gate's clock pin moves up the tree one
+# buffer at a time while its registers stay later than the tolerance.
+foreach gate_name $::port_clock_gates {
+    set gate_clock [[$block findInst $gate_name] findITerm CLK]
+    for {set step 0} {$step < 8} {incr step} {
+        set core_mean [lindex [clock_arrivals clk_core slow] 1]
+        set late {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+            if {[string match $::port_clock_registers [get_full_name $pin]]} {
+                lappend late [expr {[dict get $corners slow] * 1e9 - $core_mean}]
+            }
+        }
+        if {![llength $late]} {
+            error "cts: no register matches $::port_clock_registers"
+        }
+        set late [tcl::mathfunc::max {*}$late]
+        puts [format "cts: %s registers up to %.3f ns after the core mean" $gate_name $late]
+        if {$late < $::port_clock_tolerance} {
+            break
+        }
+        set net [$gate_clock getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni $::cts_buffers} {
+            puts "cts: $gate_name is at the top of its tree"
+            break
+        }
+        set parent [[$driver findITerm A] getNet]
+        if {[llength [$parent getITerms]] > $::cts_cluster_size} {
+            puts "cts: [$parent getName] has no room for $gate_name"
+            break
+        }
+        $gate_clock disconnect
+        $gate_clock connect $parent
+        puts "cts: $gate_name moved from [$net getName] to [$parent getName]"
+        estimate_parasitics -placement
+    }
+}
+
 # Repair setup, then hold at both corners
 # Delay cells are kept from placement repair and freed here for hold.
 estimate_parasitics -placement

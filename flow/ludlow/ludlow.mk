@@ -101,6 +101,7 @@ $(CHIP_BUILD)/stamps/cts: $(CHIP_BUILD)/3_scan.odb FORCE
 	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift cts_root_buffer cts_buffers cts_cluster_size \
 		cts_cluster_diameter cts_buffer_distance setup_margin hold_margin hold_delay_cells partition_instance \
 		refclk_pad shift_balance_heads shift_balance_cells shift_balance_tolerance shift_balance_steps shift_balance_resets \
+		port_clock_gates port_clock_registers port_clock_tolerance shift_early_registers shift_early_limit \
 		-- $(CHIP_BUILD)/3_scan.odb flow/ludlow/cts.tcl flow/ludlow/shift_hold.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl \
 		$(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
@@ -115,7 +116,7 @@ $(CHIP_BUILD)/stamps/route: $(CHIP_BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func route_adjustments antenna_diode antenna_route_rounds \
 		route_threads route_iterations route_slack_limit setup_margin route_hold_margin hold_delay_cells \
 		partition_instance \
-		-- $(CHIP_BUILD)/4_cts.odb flow/ludlow/route.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl \
+		-- $(CHIP_BUILD)/4_cts.odb flow/ludlow/route.tcl flow/ludlow/flow_sdc.tcl flow/common/routed.tcl flow/dst_engine/summary.tcl \
 		$(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
 $(CHIP_BUILD)/5_route.odb: $(CHIP_BUILD)/stamps/route
@@ -133,22 +134,27 @@ $(CHIP_BUILD)/6_final.odb: $(CHIP_BUILD)/stamps/finish
 $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v: $(CHIP_BUILD)/6_final.odb
 	@test -f $@
 
-# Timing repair on the routed layout, a functional pass and then a shift pass,
+# Timing repair on the routed layout, functional passes and then a shift pass,
 # each routing its own changes
 $(CHIP_BUILD)/stamps/eco: $(CHIP_BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift eco_hold_margin eco_slew_margin eco_cap_margin \
-		setup_margin hold_delay_cells antenna_diode antenna_route_rounds fill_cells route_threads route_iterations \
+		board_pad_pins setup_margin hold_delay_cells antenna_diode antenna_route_rounds fill_cells route_threads route_iterations \
 		-- $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/5_route_slow.spef $(CHIP_BUILD)/5_route_fast.spef \
-		flow/ludlow/eco.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl $(CHIP_CONFIG) $(CHIP_COMMON) \
+		flow/ludlow/eco.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl flow/common/sizing.tcl \
+		$(CHIP_CONFIG) $(CHIP_COMMON) \
 		flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
-# The second functional pass takes what the first one's new wires cost.
+# The second functional pass takes what the first one's new wires cost, and
+# the third sizes up the drivers that the second one's wires put over a
+# limit.
 $(CHIP_BUILD)/6_eco.odb: $(CHIP_BUILD)/stamps/eco
-	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_INPUT=6_final ECO_WIRES=5_route ECO_OUTPUT=6_eco_func1 \
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_REPAIR=full ECO_INPUT=6_final ECO_WIRES=5_route ECO_OUTPUT=6_eco_func1 \
 		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_func1.log,chip ECO functional pass 1)
-	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_INPUT=6_eco_func1 ECO_WIRES=6_eco_func1 ECO_OUTPUT=6_eco_func2 \
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_REPAIR=full ECO_INPUT=6_eco_func1 ECO_WIRES=6_eco_func1 ECO_OUTPUT=6_eco_func2 \
 		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_func2.log,chip ECO functional pass 2)
-	$(call run_logged,$(CHIP_ENV) ECO_MODE=shift ECO_INPUT=6_eco_func2 ECO_WIRES=6_eco_func2 ECO_OUTPUT=6_eco \
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=func ECO_REPAIR=sizing ECO_INPUT=6_eco_func2 ECO_WIRES=6_eco_func2 ECO_OUTPUT=6_eco_func3 \
+		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_func3.log,chip ECO functional pass 3)
+	$(call run_logged,$(CHIP_ENV) ECO_MODE=shift ECO_REPAIR=hold ECO_INPUT=6_eco_func3 ECO_WIRES=6_eco_func3 ECO_OUTPUT=6_eco \
 		$(OPENROAD_RUN) flow/ludlow/eco.tcl,$(CHIP_BUILD)/logs/6_eco_shift.log,chip ECO shift pass)
 
 $(CHIP_BUILD)/6_eco.def $(CHIP_BUILD)/6_eco.v: $(CHIP_BUILD)/6_eco.odb

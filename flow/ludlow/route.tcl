@@ -5,6 +5,7 @@ source flow/common/platform.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
+source flow/common/routed.tcl
 source flow/ludlow/flow_sdc.tcl
 source flow/dst_engine/summary.tcl
 source /opt/signoff/sdc.tcl
@@ -116,67 +117,19 @@ if {$worst_setup < -$::route_slack_limit || $worst_hold < -$::route_slack_limit}
     error "route: global-route slack is beyond $::route_slack_limit ns, so detailed routing would not close"
 }
 
-# Route in detail
-utl::teeStringBegin
-detailed_route -output_drc $::build_dir/reports/5_route_drc.rpt \
-    -droute_end_iter $::route_iterations -verbose 1
-set route_log [utl::teeStringEnd]
-
-# Protect what detailed routing lengthened, then route those nets again
-proc antenna_nets {report} {
-    utl::teeStringBegin
-    check_antennas -report_file $report
-    set log [utl::teeStringEnd]
-    set count 0
-    regexp {Found (\d+) net violations} $log -> count
-    return $count
-}
-set antenna_rounds 0
-while {[antenna_nets $::build_dir/reports/5_route_antenna.rpt] > 0 && $antenna_rounds < $::antenna_route_rounds} {
-    repair_antennas $::antenna_diode -iterations 5 -ratio_margin 30
-    detailed_placement
-    global_connect
-    utl::teeStringBegin
-    detailed_route -output_drc $::build_dir/reports/5_route_drc.rpt \
-        -droute_end_iter $::route_iterations -verbose 1
-    set route_log [utl::teeStringEnd]
-    incr antenna_rounds
-}
-set antenna_count [antenna_nets $::build_dir/reports/5_route_antenna.rpt]
+# Route in detail, then protect what the wires lengthened and route again
+set wirelength [route_in_detail $::build_dir/reports/5_route_drc.rpt]
+lassign [antenna_rounds $::build_dir/reports/5_route $wirelength] antenna_rounds antenna_count wirelength
 check_placement -verbose
 check_supply_pins
 
 # Write the database and DEF before extraction, which drops the router's patches
 write_db $::build_dir/5_route.db.tmp
 write_def $::build_dir/5_route.def
-
-# Count what is left
-set violations 0
-if {[file exists $::build_dir/reports/5_route_drc.rpt]} {
-    set handle [open $::build_dir/reports/5_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-set wirelength 0
-regexp {Total wire length = (\d+) um} $route_log -> wirelength
+set violations [router_violations $::build_dir/reports/5_route_drc.rpt]
 
 # Extract and report at both corners
-# The kit's rules are nominal, so each corner's capacitance scale goes into
-# its copy's capacitance unit, as sign-off applies it.
-set rcx_rules $::platform_dir/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::build_dir/5_route.spef
-set handle [open $::build_dir/5_route.spef]
-set spef [read $handle]
-close $handle
-foreach corner {slow fast} {
-    set scale [lindex $::corner_views($corner) 2]
-    set handle [open $::build_dir/5_route_$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-    close $handle
-    read_spef -corner $corner $::build_dir/5_route_$corner.spef
-}
+extract_corners $::build_dir/5_route {slow fast}
 write_timing_report $::build_dir/reports/5_route_timing.rpt \
     "ludlow routed, slow and fast corners, functional constraints, extracted parasitics" 20
 report_worst_slack -max

@@ -49,27 +49,30 @@ proc domain_means {} {
     return [dict map {domain sum} $sums {expr {$sum / [dict get $counts $domain]}}]
 }
 
-# Put a delay cell after a driver pin, beside its cell
+# Put a delay cell between a driver pin and some of its loads, beside the driver
 set block [ord::get_db_block]
 set delay_count 0
-proc delay_after {driver cell type} {
-    set net [$driver getNet]
+proc delay_loads {driver loads cell type} {
     set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] "shift_balance_delay$::delay_count"]
     set delayed [odb::dbNet_create $::block "shift_balance_net$::delay_count"]
     $delayed setSigType $type
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-            $iterm disconnect
-            $iterm connect $delayed
-        }
+    [$delay findITerm A] connect [$driver getNet]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
     }
-    [$delay findITerm A] connect $net
     [$delay findITerm X] connect $delayed
     set box [[$driver getInst] getBBox]
     $delay setLocation [$box xMax] [$box yMin]
     $delay setPlacementStatus PLACED
     incr ::delay_count
     return [$delay findITerm X]
+}
+
+# Put a delay cell between a driver pin and all of its loads
+proc delay_after {driver cell type} {
+    set loads [lsearch -all -inline -not -exact [[$driver getNet] getITerms] $driver]
+    return [delay_loads $driver $loads $cell $type]
 }
 
 # Delay the REFCLK and SCLK trees to meet the core tree
@@ -91,6 +94,42 @@ dict for {domain head} $::shift_balance_heads {
         set cell [expr {$short > 3 * $::shift_balance_tolerance ? [lindex $::shift_balance_cells 1] : [lindex $::shift_balance_cells 0]}]
         set driver [delay_after $driver $cell CLOCK]
         dict lappend chains $domain $cell
+        estimate_parasitics -placement
+    }
+}
+
+# Delay the clock select's own registers in shift
+# The PLL-side synchronizer and the REFCLK enable hang at the clock select,
+# ahead of the trees, and in shift they took the clock up to 1.6 ns ahead of
+# the port registers' mean at the slow corner. They move behind delay cells
+# until they are within the limit of the mean. Only their clock pins move,
+# since the same nets feed the trees.
+proc scan_latencies {} {
+    set latencies [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_scan] {
+        if {[dict exists $corners slow]} {
+            dict set latencies [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
+        }
+    }
+    return $latencies
+}
+set latencies [scan_latencies]
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+foreach name [concat {*}[lmap pattern $::shift_early_registers {dict keys $latencies $pattern}]] {
+    set sink [sta::sta_to_db_pin [get_pins $name]]
+    set driver ""
+    foreach iterm [[$sink getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    for {set step 0} {$step < $::shift_balance_steps} {incr step} {
+        set latency [dict get [scan_latencies] $name]
+        puts [format "shift hold: %s at %.3f ns, mean %.3f ns" $name $latency $mean]
+        if {$latency >= $mean - $::shift_early_limit} {
+            break
+        }
+        set driver [delay_loads $driver [list $sink] [lindex $::shift_balance_cells 1] CLOCK]
         estimate_parasitics -placement
     }
 }
@@ -125,7 +164,7 @@ foreach domain $::shift_balance_resets {
         puts "shift hold: reset $name delayed by [llength [dict get $chains $domain]] cells"
     }
 }
-puts "shift hold: $delay_count delay cells at the REFCLK and SCLK tree heads"
+puts "shift hold: $delay_count delay cells on clocks and resets"
 detailed_placement
 estimate_parasitics -placement
 
