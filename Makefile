@@ -291,6 +291,9 @@ own-checks: $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/3_pl
 	tests/scan/run.sh partition
 	tests/scan/run.sh chip
 	tests/flat/run.sh
+	tests/power/gatesim.sh
+	tests/power/power.sh
+	tests/power/ir_drop.sh
 	$(OPENROAD_RUN) -python flow/check/utilization.py --chip $(CHIP_BUILD)/6_eco.odb \
 		--partition $(ENGINE_BUILD)/6_eco.odb --fill "$(call config_value,$(CHIP_CONFIG),fill_cells)"
 	$(FLOORPLAN_CHECK) --chip-config $(CHIP_CONFIG)

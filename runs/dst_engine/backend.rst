@@ -174,3 +174,41 @@ The load margin was added to the ECO after this run, which gives the two
 buffers' loads their margin before they are routed. Gate simulation fails
 from random starts on the RTL as well, in the chip's bench: the first burst
 read after reset returns zeros (``signoff/pending``).
+
+Second ECO pass
+---------------
+
+With the load margin of 20% the same two buffers (``fanout9863``,
+``fanout9864``, both sg13g2_buf_1) still drove 335 and 315 fF once routed,
+and the sign-off run at commit ``866ced4`` failed electrical on them alone.
+A second pass that repeated the repair on the first pass's extracted wires
+fixed those two and left two new buffers over, one at 320 fF and an SRAM
+address pin 2% over its slew limit, since each new buffer's load is again
+only estimated. A load margin of 40% in the first pass left three pins over
+their load limit and one over its slew limit. The loads are known only once the
+wires are routed, and repair_design picks the smallest buffer.
+
+The second pass therefore sizes up, on the first pass's extracted wires,
+the drivers of every pin over a slew or load limit, one drive step at a time
+(``flow/common/sizing.tcl``), and adds buffers only for hold. The wires stay
+where they are, so the loads stay known. Both buffers went from buf_1 to
+buf_2, and four nets were routed again (``runs/dst_engine/6_eco_1.txt``,
+``6_eco.txt``):
+
+==============  ===========  ===========  ==========
+pass            slew misses  load misses  fast hold
+==============  ===========  ===========  ==========
+routed          3            0            -0.014
+ECO pass 1      0            2            +0.051
+ECO pass 2      0            0            +0.051
+==============  ===========  ===========  ==========
+
+These counts are the flow's own, on its constraints and extracted wires at
+both corners.
+
+``signoff run signoff/dst_engine.toml --record`` on the database of commit
+``e875a9b`` then gave SIGNOFF PASS, with every check passing: setup
++0.883 ns at the slow corner, hold +0.049 ns at the fast corner, the worst
+load 54 fF against 64 (an SRAM output), the worst slew 0.528 ns against
+0.595, clock pin slew 108 ps, power 32.1 mW and a static drop of 0.036%
+(``runs/signoff.csv``).
