@@ -360,6 +360,8 @@ Level           Contents
 
 Every port of the partition is registered on both sides of its boundary. The
 static IR-drop limit of 3% is shared as 2% at the chip and 1% in the partition.
+It applies to the VDD drop and the VSS rise separately, at the typical corner
+with the workload's activity.
 
 Clocks and modes
 ----------------

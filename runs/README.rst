@@ -7,8 +7,8 @@ are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
 flow's sessions after the tree load both corners; "one corner" marks a
 session with one. The partition's figures come from commits ``5c7389a`` to
-``866ced4``, and the chip's from commit ``f2a5e1c``. The chip's sign-off run
-and what it leaves open are in ``ludlow/backend.rst``.
+``e875a9b``, and the chip's routed figures from commit ``a8a8895``. The
+chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -62,21 +62,21 @@ and what it leaves open are in ``ludlow/backend.rst``.
      - 0 router markers
      - 408,899
    * - ``dst_engine``
-     - ECO, extracted
-     - +0.884
+     - ECO, two passes, extracted
+     - +0.888
      - 0
-     - +0.210 (slow), +0.056 (fast)
+     - +0.206 (slow), +0.051 (fast)
      - \-
      - 0 router markers
-     - 422,271
+     - 422,274
    * - ``dst_engine``
-     - sign-off
+     - sign-off (SIGNOFF PASS)
      - +0.883
      - 0
      - +0.049 (fast)
      - \-
      - kit deck: PASS
-     - 422,271
+     - 422,274
    * - ``ludlow``
      - synthesis
      - \-
@@ -111,25 +111,25 @@ and what it leaves open are in ``ludlow/backend.rst``.
      - \-
    * - ``ludlow``
      - detailed route, extracted
-     - -1.744
-     - -22.227
-     - +0.154 (slow), +0.098 (fast)
+     - -0.901
+     - -10.184
+     - +0.364 (slow), +0.113 (fast)
      - \-
      - 0 router markers
      - \-
    * - ``ludlow``
-     - ECO, extracted
-     - +0.165
+     - ECO, four passes, extracted
+     - +0.185
      - 0
-     - +0.150 (slow), +0.066 (fast, shift)
+     - +0.341 (slow, shift), +0.059 (fast)
      - \-
      - 0 router markers
-     - 263,679
+     - 263,369
    * - both
      - flat timing
-     - +0.165
+     - +0.185
      - 0
-     - +0.066 (fast, shift)
+     - +0.059 (fast)
      - \-
      - \-
      - \-
@@ -154,6 +154,8 @@ Record                                 What it decided
                                        the ECO, flat timing and sign-off of the chip
 ``coverage.rst``                       the tests that took coverage over 90% and the
                                        bench under 40 s
+``tests/power/README.rst``             the chip's own gate simulation, power and
+                                       IR-drop estimate
 =====================================  ==============================================
 
 RTL freeze
@@ -162,13 +164,14 @@ RTL freeze
 The RTL is frozen as it stands since commit ``ae17230``: the last runs (the
 routed chip's timing, coverage at both levels and the core resize to 52%
 over the L) called for no RTL change. From now on an RTL change needs a
-reason from a report, a review or a failing test. The candidate changes
-that the runs have named so far are listed in ``signoff/pending`` (a stronger
-tri-state pad for MISO).
+reason from a report, a review or a failing test. A stronger tri-state pad
+for MISO was named as a candidate, but every tri-state pad of the kit has
+delay tables to 10 pF and a larger pin capacitance with more drive, so none
+meets MISO's load (``signoff/pending``), and the RTL stays as it is.
 
 The stage reports that the flow writes sit beside them: ``synth_cells.txt``,
 ``floorplan.txt``, ``place_timing.txt`` and ``global_route.txt`` for each
-level that has them, and the ECO records ``dst_engine/eco.txt`` and
+level that has them, and the ECO records ``dst_engine/6_eco*.txt`` and
 ``ludlow/6_eco*.txt``, with the placed pictures ``dst_engine/place.png``,
 ``dst_engine/global_route.png`` and ``ludlow/place.png``, and the routed
 pictures ``dst_engine/route.png`` and ``ludlow/route.png``.

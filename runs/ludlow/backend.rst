@@ -5,7 +5,7 @@ The placed chip is taken on by make targets that each read the checkpoint
 before them: ``chip-scan`` (3_scan.odb and the chain list), ``chip-cts``
 (4_1_cts.odb, then 4_cts.odb after the shift stage), ``chip-route``
 (5_route.odb), ``chip-finish`` (6_final.odb) and ``chip-eco`` (6_eco.odb,
-in two functional passes and a shift pass). Timing is in ns at the slow
+in three functional passes and a shift pass). Timing is in ns at the slow
 (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. The flow's own sessions
 load both corners. Figures marked "one corner" come from a session with one
 corner loaded, as sign-off times.
@@ -87,6 +87,31 @@ core registers                         3.459       3.459
 shift hold buffers                     181         32
 =====================================  ==========  ==========
 
+Port registers and the clock select
+-----------------------------------
+
+The chip's sign-off run at commit ``abfcbc3`` found two groups of port
+registers off the mean clock arrival. The serializer's DSD registers sat
+0.71 ns after the core registers' mean at the slow corner (limit 0.5 ns),
+behind their clock gate (a sg13g2_slgcp_1 that drove a buf_16 with a
+0.42 ns slew) and the gated branch's own two levels. In shift the PLL-side
+synchronizer's two registers, which hang at the clock select ahead of every
+tree, took the clock 1.59 ns before the mean (limit 1.5 ns).
+
+After the tree, the CTS stage now moves the serializer gate's clock pin up
+the core tree one buffer at a time while its registers arrive more than
+0.2 ns after the mean. Four moves took them from 0.68 to 0.18 ns after it,
+on placement parasitics. In shift the stage then puts delay cells
+(sg13g2_dlygate4sd3_1) on the clock pins of the synchronizer's registers
+and of the REFCLK enable register, which hangs at the select too, until each
+is within 1.0 ns of the mean. Only those pins move behind the delay cells,
+since the same nets feed the trees. In the functional mode these registers
+are not port registers, and their paths keep their slack.
+
+The rows are now cut 2.5 um around each macro. At 2.0 um the row 2.18 um
+above the second ring strip stayed whole, and a cell at the strip's corner
+broke NW.b1 (1.8 um between NWells on different nets) in the last DRC run.
+
 After the trees, one corner at a time, on placement parasitics:
 
 ==========  ==========  ==========
@@ -113,23 +138,33 @@ setup and +0.119 ns for hold. The partition's edge gets 304 antenna diodes,
 since its abstract carries no antenna values. Detailed routing ends with no
 violation and no antenna net after two rounds (``runs/ludlow/route.txt``).
 
-Extracted, setup missed by 1.744 ns at the slow corner, on paths through
-sg13g2_buf_1 fanout buffers that placement repair had left driving 0.28 to
-0.42 pF of routed corridor wire. The ECO repairs slew, load and setup on the
-extracted wires in a first functional pass, what that pass's new wires cost
-in a second, and shift hold in a third, each routing its own changes with no
-violation and no antenna net (``runs/ludlow/6_eco_func1.txt``,
-``6_eco_func2.txt``, ``6_eco.txt``):
+Extracted, setup missed by 1.744 ns at the slow corner in the run of commit
+``f2a5e1c``, on paths through sg13g2_buf_1 fanout buffers that placement
+repair had left driving 0.28 to 0.42 pF of routed corridor wire, and by
+0.901 ns in the run of commit ``a8a8895``. The ECO repairs slew, load and
+setup on the extracted wires in a first functional pass and what that pass's
+new wires cost in a second. The buffers that these passes add are estimated
+before they are routed, and in the earlier run three of them drove up to
+360 fF against 300 once routed. A third functional pass therefore sizes up
+the drivers that the extracted wires put over a slew or load limit, as the
+partition's second pass does, and adds buffers only for hold; it took two
+buf_1 to buf_2 and one scan flop to the next drive. A shift pass repairs
+shift hold. Each pass routes its own changes with no violation and no
+antenna net (``runs/ludlow/6_eco_func1.txt`` to ``6_eco_func3.txt``,
+``6_eco.txt``):
 
-==================  ==========  ==========  ==========  ==========
-stage               slow setup  slow hold   fast setup  fast hold
-==================  ==========  ==========  ==========  ==========
-routed, extracted   -1.744      +0.154      +3.196      +0.098
-ECO func pass 1     +0.166      +0.150      +3.179      +0.097
-ECO func pass 2     +0.165      +0.150      +3.180      +0.097
-ECO shift pass      +2.047      +0.150      +3.971      +0.066
-==================  ==========  ==========  ==========  ==========
+==================  ==========  ==========  ==========  ==========  ===========
+stage               slow setup  slow hold   fast setup  fast hold   slew, load
+==================  ==========  ==========  ==========  ==========  ===========
+routed, extracted   -0.901      +0.364      +3.137      +0.113      37, 8
+ECO func pass 1     +0.272      +0.364      +3.139      +0.095      3, 3
+ECO func pass 2     +0.210      +0.364      +3.139      +0.095      0, 3
+ECO func pass 3     +0.185      +0.364      +3.139      +0.059      0, 0
+ECO shift pass      +2.571      +0.341      +4.238      +0.059      0, 0
+==================  ==========  ==========  ==========  ==========  ===========
 
+The slew and load counts are the pins over their limits at both corners,
+without the output pads' board pins.
 The last row is in the shift mode, the others in the functional mode, all
 with both corners loaded and the flow's constraints (DSD left out).
 
@@ -137,22 +172,23 @@ Checks on the final databases
 -----------------------------
 
 ``tests/flat/run.sh`` times both levels' final netlists and extracted wires
-in one session a mode and corner, and passes:
+in one session a mode and corner, and passes on the databases of commits
+``a8a8895`` (chip) and ``e875a9b`` (partition):
 
 ==========  ==========  ==========  ==========  ==========
 session     setup WNS   hold WNS    recovery    removal
 ==========  ==========  ==========  ==========  ==========
-func slow   +0.165      +0.150      +1.807      +0.737
-func fast   +3.180      +0.069      +7.563      +0.212
-shift slow  +2.047      +0.150      +2.729      +0.425
-shift fast  +6.509      +0.066      +3.971      +1.324
+func slow   +0.185      +0.306      +2.050      +0.686
+func fast   +3.139      +0.059      +7.654      +0.191
+shift slow  +2.571      +0.306      +3.333      +0.839
+shift fast  +6.671      +0.059      +4.238      +1.384
 ==========  ==========  ==========  ==========  ==========
 
 Its first real run joined none of the partition's 303 pins to the chip's
 nets, because the extractor writes the instance as ``u_decode\.u_engine``;
 the stitch now compares names without the escapes. At the slow corner the
-core clock reaches the chip's registers at 3.21 ns on average and the
-partition's at 3.77 ns, so the partition's registers run 0.55 ns late, a
+core clock reaches the chip's registers at 3.31 ns on average and the
+partition's at 3.78 ns, so the partition's registers run 0.47 ns late, a
 figure that the root-fed partition clock leaves and that the timing above
 includes.
 

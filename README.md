@@ -97,14 +97,14 @@ The test command, which `.ci/run` calls after installing what it needs, is:
 
     tests/ci.sh
 
-It runs the model's self-checks, the unit benches, the four-state reset
-simulation, both levels' flows through placement with their checks, the
-testbench under `signoff run --only lock,design,bench`, the mutants and
-coverage under `signoff run --only mutants` and `--only coverage` at both
-levels, and `signoff run --early` on both placed databases, and ends with a
-line `ci: N passed, M failed`. A fresh clone of commit `abfcbc3` with an
-empty HOME gave `ci: 15 passed, 0 failed` in about 24 minutes, over the 20
-minutes aimed at.
+It runs two lanes side by side: the model's self-checks, the unit benches,
+the four-state reset simulation, the testbench under `signoff run --only
+lock,design,bench`, and the mutants and coverage under `signoff run --only
+mutants` and `--only coverage` at both levels in one, and both levels' flows
+through placement with their checks and `signoff run --early` on both placed
+databases in the other. It ends with a line `ci: N passed, M failed`, and a
+check that leaves no verdict counts as failed. A fresh clone of commit
+`f16e6ab` with an empty HOME gave `ci: 15 passed, 0 failed` in 732 s.
 
 The flow stages are make targets, each redone only when the content of its
 inputs changes:
