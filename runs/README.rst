@@ -125,6 +125,14 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - 0 router markers
      - 263,369
+   * - ``ludlow``
+     - sign-off (SIGNOFF OPEN)
+     - +0.185
+     - 0
+     - +0.059 (fast)
+     - \-
+     - kit deck: PASS
+     - 263,369
    * - both
      - flat timing
      - +0.185

@@ -202,28 +202,48 @@ database it fails too.
 Sign-off
 --------
 
-``signoff run signoff/ludlow.toml --record`` on the ECO database passes
-slack in both modes at every corner, with DSD inside its window, and passes
-constraints, exceptions, placement, macros, grid, antenna, corners,
-parasitics, bench, coverage and mutants. Crossings pass once the entries
-name the final netlist's registers (``_reg``) and the clock select's
-synchronizers list the select register and the loss-of-lock clear as their
-gates. What stays open is in ``signoff/pending``: the MISO pad's load,
-buffers over their load limit, two groups of port registers off the mean
-clock arrival, and three faults of the command (the analog pad model in the
-gate-level bench, macro pins in the equivalence check, and the pad ports on
-TopMetal2 in the top-layer rule).
+``signoff run signoff/ludlow.toml --only drc`` on the stream of commit
+``a8a8895``, made by the committed ``flow/ludlow/gds.py``, ran the kit's 863
+rules and its density deck and found no marker. The 813 markers where a bond
+pad meets its I/O cell, inside the kit's cells, are not counted by the
+command. The earlier run's 46 markers (fill spacing on Metal2 and Metal3, one
+Metal4 window and one NW.b1) came from a development state of the fill
+script and from the row halo, both fixed above.
 
-The deck left 46 markers of four rules: fill spacing on Metal2 (13) and
-Metal3 (31), Metal4 coverage under 25% in one 800 um window, and one NW.b1
-at (1166.6, 1499.4), at the corner of the second ring strip. The 813 markers
-where a bond pad meets its I/O cell are not counted by the command. The GDS
-of that run was streamed while the fill in ``flow/ludlow/gds.py`` was still
-being worked on, so the DRC figures rest on that state of the script. The
-script as committed now keeps metal fill 0.42 um from other fill (MFil.b),
-adds smaller squares where a window fell short, and places fill on the 5 nm
-grid. On the chip's final DEF its stream passes every global and 800 um
-window rule of the kit's density deck (Activ 38.7%, GatPoly 19.3%, Metal1 to
-Metal5 43 to 54%, TopMetal1 46.4%, TopMetal2 39.8%) and gives no marker in
-the deck's fill and seal-ring tables. The full deck has not run on that
-stream yet.
+``signoff run signoff/ludlow.toml --record`` at commit ``5698936`` then gave
+SIGNOFF OPEN, with 24 checks passing:
+
+========================  =======  ==========================================
+check                     verdict  figure or what fails
+========================  =======  ==========================================
+slack                     PASS     setup +0.185 ns slow, hold +0.059 ns fast,
+                                   DSD inside its window at every corner
+clocks                    PASS     core port registers within 0.052 ns of the
+                                   mean, shift within 0.962 ns, slew 76 ps
+drc, lvs                  PASS     kit decks, no marker
+levels                    PASS     the partition's run passes on this GDS
+electrical                OPEN     MISO's pad at 10.25 pF against 10 pF
+gatesim, power, ir        OPEN     the bench does not build (``tool:``)
+equiv, rtl                OPEN     scan_in and analog pad pins (``tool:``)
+routing                   OPEN     28 ports on TopMetal2 (``tool:``)
+========================  =======  ==========================================
+
+MISO's load is the 10 pF board load and the pad pin's own capacitance,
+0.249 pF in the kit's Liberty, which the timer counts for a three-state pin.
+The pad's delay tables end at 10 pF. The kit's other tri-state and
+bidirectional pads have the same table range and pin capacitances of 0.17 to
+0.37 pF (sg13g2_IOPadTriOut4mA would give 10.17 pF, sg13g2_IOPadTriOut30mA
+10.34 pF), and a two-state pad with longer tables would drive MISO while
+CS_N is high. No pad of the kit meets it, so the RTL stays as it is.
+
+The three faults of the command were tried again with signoff 1.6d and are
+unchanged. ``tests/power`` stands in for the gate simulation, power and IR
+drop: every bench run passes on the final netlists from all-zero and random
+starts, and the estimates at the typical corner are 70.6 mW and a static
+drop of 0.97% (VDD) and 0.81% (VSS) against 2% (``tests/power/README.rst``).
+
+A stricter copy of the kit's antenna deck, which does not count a diode that
+only a higher metal joins, was run once on the chip's GDS (the recipe of
+``signoff help closing`` for IHP). It found 13 gates, near (1141, 712),
+(1120, 712), (540, 345), (188, 916) and (857, 151 to 157) um, at cumulative
+ratios of 200.4 to 214.1 against 200. The kit's own deck passes.
