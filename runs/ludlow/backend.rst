@@ -247,3 +247,10 @@ only a higher metal joins, was run once on the chip's GDS (the recipe of
 ``signoff help closing`` for IHP). It found 13 gates, near (1141, 712),
 (1120, 712), (540, 345), (188, 916) and (857, 151 to 157) um, at cumulative
 ratios of 200.4 to 214.1 against 200. The kit's own deck passes.
+
+The IR-drop estimate also shows how the grid is fed. The core ring meets the
+pad ring's supply buses only through TopMetal2 straps on the west and east
+sides, so the north and south supply pads feed the core along the buses and
+around the corners. In a one-off run on the layout of commit ``abfcbc3``,
+fed at the west and east pads alone at their nearest straps, the estimate
+read 13.1 mV on VDD and 12.5 mV on VSS, still within the limit.
