@@ -33,7 +33,7 @@ signoff_verdict() {
 # checks need nothing that the flows build.
 flow_checks() {
     check engine_flow make ci-engine
-    check chip_flow make ci-chip
+    check chip_flow make ci-chip PARTITION_VIEWS_FROM=placement
     check early_engine signoff_verdict "PARTIAL" signoff/dst_engine.toml --early build/dst_engine/3_place.odb
     check early_chip signoff_verdict "PARTIAL" signoff/ludlow.toml --early build/ludlow/3_place.odb
 }

@@ -7,15 +7,17 @@ CHIP_SDC := constraints/ludlow_func.sdc constraints/ludlow_shift.sdc /opt/signof
 CHIP_PLL := views/pll/pll.lef $(wildcard views/pll/pll_*.lib)
 CHIP_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/tracks.tcl flow/common/reports.tcl
 
-# The partition's own views once its flow writes them, else views that this
-# flow derives from the partition's placed database
-PARTITION_BUILD := $(ENGINE_BUILD)
-ifneq ($(wildcard $(PARTITION_BUILD)/dst_engine.lef),)
-PARTITION_LEF := $(PARTITION_BUILD)/dst_engine.lef
-PARTITION_LIB_STEM := $(PARTITION_BUILD)/dst_engine_
-else
+# The partition's own views, which its flow writes from its routed layout
+# A run ahead of the partition's routing, such as CI's, sets
+# PARTITION_VIEWS_FROM=placement and takes views that this flow derives from
+# the partition's placed database. Chosen by whether the views existed, a
+# clean build had routed the chip on the placed views.
+ifeq ($(PARTITION_VIEWS_FROM),placement)
 PARTITION_LEF := $(CHIP_BUILD)/dst_engine.lef
 PARTITION_LIB_STEM := $(CHIP_BUILD)/dst_engine_
+else
+PARTITION_LEF := $(ENGINE_BUILD)/dst_engine.lef
+PARTITION_LIB_STEM := $(ENGINE_BUILD)/dst_engine_
 endif
 PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,slow typ fast,$(PARTITION_LIB_STEM)$(corner).lib)
 CHIP_ENV := LEVEL_CONFIG=$(CHIP_CONFIG) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_STEM=$(PARTITION_LIB_STEM)

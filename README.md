@@ -117,6 +117,11 @@ inputs changes:
     make chip-synth chip-views chip-floorplan chip-pdn chip-place chip-check chip-early
     make chip-scan chip-cts chip-route chip-finish chip-eco chip-gds
 
+The chip's stages read the partition's own views, so make builds the
+partition through its ECO and views before the chip's floorplan. CI runs the
+chip only through placement, on views derived from the partition's placed
+database (`make ci-chip PARTITION_VIEWS_FROM=placement`).
+
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then the chip, and the project's own checks (`tests/fourstate`,
 `tests/scan`, `tests/flat`, `tests/power`, `flow/check/utilization.py` and the floorplan
