@@ -76,3 +76,37 @@ The partition's own mutant run (``signoff run signoff/dst_engine.toml --only
 mutants``, 570 s), which draws its mutants from the engine's RTL and tests them
 with the chip's bench, caught 26 of 30 and 18 of 20. Its six survivors are
 listed in the testbench's notes.
+
+Two runs were then extended for the partition's survivors. In
+``reset_output`` frame 2 is held back until the OUTPUT reset is held, and its
+first 86 bytes then arrive, so that one bank row is written while the engine
+waits with a bank read outstanding. With a bank's read enable held high, the
+write replaces the read data. In ``lost_sframe`` the stream stops at the end
+of extreme_table's coded word 12, where the frame's only 9-shift bit that
+starts at a word's bit 55 makes the decoder turn to a word that has not
+arrived. Both mutants failed the runs that were built for them on the mutated
+netlist::
+
+    reset_output, bank 1 or 3 read enable stuck high:
+    ERROR dsd: the first 64 samples after the restart match no expected index in 1898..18282
+    lost_sframe, window valid select stuck high:
+    ERROR dsd: sample 51 (expected index 51) is 0x2b, expected 0x27
+
+The partition's mutant run (``signoff run signoff/dst_engine.toml --only
+mutants --out build/mutant_tests/engine``, 239 s) then caught 27 of 30 and 20
+of 20:
+
+=================================  ===========  ==========
+Item                               Before       After
+=================================  ===========  ==========
+all modules                        26 of 30     27 of 30
+control logic                      18 of 20     20 of 20
+=================================  ===========  ==========
+
+The three survivors, two lost resets and an inverted staging flag, change no
+output that the pins can show, and the testbench's notes give the reason for
+each. The bench check on the RTL (``--out build/mutant_tests/bench``) passed
+all 16 items, with 18.3 s of simulation for the twelve runs, and every run
+also passed from two random starts. The two new holds depend on the header
+layouts of workload's frame 2 and extreme_table's frame, so the byte counts
+must be found again if those cases are rebuilt.

@@ -731,15 +731,25 @@ module ludlow_tb;
       fail("no UNDERFLOW while frame 2 restarted");
   endtask
 
+  // Frame 2 is held back until the reset is held, and then only its first
+  // 86 bytes are sent. The parser completes channel 0's chunk 0 row at
+  // header byte 63 and needs byte 108 for the next row, so exactly one bank
+  // row is written while the engine waits with a bank read outstanding. The
+  // row's coefficients are large, so a write that disturbed the macros' read
+  // data would put them into one of frame 1's predictions.
   task automatic run_reset_output();
+    int frame2;
     int next;
 
     load_case("workload");
+    frame2 = source.frame_start[1];
+    source.limit = frame2;
     dsd_check.check_strict(0, 0, dsd_check.expected_count);
     power_up();
     bring_up(8'h04, 8'h01);
 
     wait_played(1000);
+    wait_moved(frame2);
     dsd_check.allow_stop = 1'b1;
     dsd_check.allow_start = 1'b0;
     note($sformatf("OUTPUT reset at sample %0d", dsd_check.played));
@@ -749,7 +759,12 @@ module ludlow_tb;
     // Buffered samples are lost, so the output resumes somewhere further on
     next = dsd_check.played + dsd_check.offset;
     dsd_check.find(next, min_int(next + 16384, dsd_check.expected_count - 64), samples);
-    wait_ns(3000.0);
+
+    // Let frame 2's first bank row in while the engine waits
+    source.limit = frame2 + 86;
+    wait_moved(frame2 + 86);
+    wait_ns(20000.0);
+    note("frame 2's first bank row parsed with the reset held");
     if (dsd_check.running)
       fail("DSDCLK running while the OUTPUT reset is held");
     expect_reg(REG_STATUS, 8'h00, ST_PLAYING, "STATUS.PLAYING while the OUTPUT reset is held");
@@ -758,6 +773,7 @@ module ludlow_tb;
     spi.write(REG_SOFT_RESET, 8'h00);
     poll_reg(REG_STATUS, ST_RESETTING, 8'h00, 20000.0, "STATUS.RESETTING after the release write");
     note("reset released");
+    source.limit = source.count;
     while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
       #1000.0;
   endtask
@@ -915,6 +931,12 @@ module ludlow_tb;
   // Then lost_sframe's frame 2 without its SFRAME and odd_length's frame.
   // The stray bytes must never be stored, so the ring fills while
   // extreme_table's frame decodes with its bytes and odd_length's alone.
+  //
+  // The stream first stops at the end of extreme_table's coded word 12 (frame
+  // byte 1,104, after a 1,000-byte header). Decoded bit 301 (sample 50,
+  // channel 1) starts at bit 55 of that word and renormalizes 9 times, the
+  // only such bit in the frame, so the decoder leaves the word while the next
+  // one has not arrived, and must wait for it.
   task automatic run_lost_sframe();
     int bad_lengths [11];
     int prefix_end;
@@ -941,7 +963,7 @@ module ludlow_tb;
     if (source.frames != 16 || good_frame - 8 != RING_BYTES - 3)
       fail($sformatf("stream has %0d frames, extreme_table's frame at stored byte %0d", source.frames,
                      good_frame - 8));
-    source.limit = prefix_end;
+    source.limit = good_frame + 1104;
     source.enable = 1'b1;
     dsd_check.add("extreme_table", 0, samples);
     dsd_check.check_strict(0, 0, samples);
@@ -953,6 +975,8 @@ module ludlow_tb;
     expect_reg(REG_IRQ_STATUS, IRQ_HEADER_ERROR | IRQ_STRAY_BYTES, 8'hff,
                "IRQ_STATUS once extreme_table's frame decodes");
     spi.write(REG_IRQ_STATUS, IRQ_HEADER_ERROR | IRQ_STRAY_BYTES);
+    wait_ns(20000.0);
+    note("decoder at the end of the stored coded words");
     source.limit = source.count;
 
     // The stray frame flags again, and the ring fills with the frames around it
