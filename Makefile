@@ -8,7 +8,11 @@ export TMPDIR := /tmp
 
 PYTHON ?= python3
 YOSYS ?= yosys
-OPENROAD ?= openroad
+# Run OpenROAD with address randomization off
+# The placer's and repair's results follow memory addresses, so two runs of
+# global placement on the same inputs placed 16,943 of 17,386 cells apart,
+# at four threads and at one. Without randomization two runs are identical.
+OPENROAD ?= setarch -R openroad
 STAMP := $(PYTHON) flow/scripts/hash_stamp.py
 
 # Read one setting of a level's Tcl configuration
