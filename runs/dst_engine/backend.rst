@@ -212,3 +212,19 @@ both corners.
 load 54 fF against 64 (an SRAM output), the worst slew 0.528 ns against
 0.595, clock pin slew 108 ps, power 32.1 mW and a static drop of 0.036%
 (``runs/signoff.csv``).
+
+Repeatability
+-------------
+
+A clean clone's build took the partition through the same stages from the
+committed files. Its global placement differed from this tree's, although
+the stage's inputs hashed the same: 16,943 of 17,386 cells stood elsewhere,
+and two more runs in the clone, at four threads and at one, differed again.
+At routing the clone's layout took 1,076 hold buffers (691 here) and its
+incremental global route stopped on congestion (GRT-0232). The placer's and
+repair's choices follow memory addresses, and with address randomization off
+(``setarch -R``) two global placements gave the same database byte for byte,
+so the flow now runs OpenROAD that way. The databases signed off above come
+from the earlier, randomized runs. A clean build under the new setting had
+inserted 19 hold buffers at the routing stage's repair when this record was
+written, and had not finished its global route.

@@ -78,9 +78,16 @@ Open, each with its figure and cause in `signoff/pending`:
   rewire, and the analog pads' pad pins (`tool:`).
 - Chip routing: the 28 signal ports sit on the bond pads' TopMetal2, which the
   top-layer rule counts (`tool:`).
-- `make signoff` has not yet run from a clean checkout. Its parts ran on
-  these databases: both levels' flows through make, both sign-off runs, and
-  `make own-checks`, which passed.
+- A clean build has not yet reproduced the partition's routed layout, and
+  `make signoff` has not run from a clean checkout. Global placement followed
+  memory addresses, so a clean clone placed the partition differently from
+  this tree; its routing stage then inserted 1,076 hold buffers (691 here)
+  and stopped on global-route congestion (GRT-0232). OpenROAD now runs with
+  address randomization off (`setarch -R`), under which two global placements
+  of the partition were identical, but the signed-off databases come from the
+  earlier runs, and a clean build under the new setting has not yet been
+  taken through routing. In this tree both levels' flows ran through make,
+  both sign-off runs and `make own-checks` passed on their databases.
 
 A run of a stricter copy of the kit's antenna deck, which does not count a
 diode that only a higher metal joins, found 13 gates of the chip at
