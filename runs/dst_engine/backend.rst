@@ -225,6 +225,12 @@ incremental global route stopped on congestion (GRT-0232). The placer's and
 repair's choices follow memory addresses, and with address randomization off
 (``setarch -R``) two global placements gave the same database byte for byte,
 so the flow now runs OpenROAD that way. The databases signed off above come
-from the earlier, randomized runs. A clean build under the new setting had
-inserted 19 hold buffers at the routing stage's repair when this record was
-written, and had not finished its global route.
+from the earlier, randomized runs. A clean build under the new setting
+stopped at the same place. Its first global route needed extra iterations
+to clear its overflow, its clock tree reached the last registers at 3.40 ns
+(3.04 ns here), 1,073 endpoints missed hold before the repair, which gave up
+after 19 buffers (RSZ-0064), and the incremental global route after the
+repair overflowed (GRT-0232). This tree's routed partition therefore rests
+on a placement that the committed flow does not give again, and the routing
+stage needs more room, or a repair that keeps within it, before a clean
+build can close.

@@ -84,10 +84,13 @@ Open, each with its figure and cause in `signoff/pending`:
   this tree; its routing stage then inserted 1,076 hold buffers (691 here)
   and stopped on global-route congestion (GRT-0232). OpenROAD now runs with
   address randomization off (`setarch -R`), under which two global placements
-  of the partition were identical, but the signed-off databases come from the
-  earlier runs, and a clean build under the new setting has not yet been
-  taken through routing. In this tree both levels' flows ran through make,
-  both sign-off runs and `make own-checks` passed on their databases.
+  of the partition were identical. The signed-off databases come from the
+  earlier runs. A clean build under the new setting stopped at the same
+  place: its clock tree reached the last registers 0.36 ns later than this
+  tree's, 1,073 endpoints missed hold before the routing stage's repair,
+  which gave up after 19 buffers, and the incremental global route then
+  overflowed (GRT-0232). In this tree both levels' flows ran through make,
+  and both sign-off runs and `make own-checks` passed on their databases.
 
 A run of a stricter copy of the kit's antenna deck, which does not count a
 diode that only a higher metal joins, found 13 gates of the chip at
