@@ -117,7 +117,7 @@ mutants` and `--only coverage` at both levels in one, and both levels' flows
 through placement with their checks and `signoff run --early` on both placed
 databases in the other. It ends with a line `ci: N passed, M failed`, and a
 check that leaves no verdict counts as failed. A fresh clone of commit
-`492b70a` with an empty HOME gave `ci: 15 passed, 0 failed` in 830 s.
+`497333d` with an empty HOME gave `ci: 15 passed, 0 failed` in 775 s.
 
 The flow stages are make targets, each redone only when the content of its
 inputs changes:
