@@ -116,7 +116,7 @@ $(ENGINE_BUILD)/3_place.odb: $(ENGINE_BUILD)/stamps/place
 
 # The global route writes its record and pictures to runs/dst_engine and fails on any overflow
 $(ENGINE_BUILD)/stamps/global_route: $(ENGINE_BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func \
+	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_critical_nets \
 		-- $(ENGINE_BUILD)/3_place.odb flow/dst_engine/global_route.tcl flow/dst_engine/pictures.py \
 		flow/common/platform.tcl flow/common/corners.tcl flow/common/reports.tcl $(ENGINE_SDC)
 
@@ -135,7 +135,7 @@ $(ENGINE_BUILD)/3_scan.odb: $(ENGINE_BUILD)/stamps/scan
 # Clock tree, then setup and hold repair at the slow and fast corners
 $(ENGINE_BUILD)/stamps/cts: $(ENGINE_BUILD)/3_scan.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func cts_root_buffer cts_buffers cts_cluster_size \
-		cts_cluster_diameter cts_buffer_distance setup_margin hold_margin hold_delay_cells \
+		cts_cluster_diameter cts_buffer_distance cts_macro_cluster_diameter setup_margin hold_margin hold_delay_cells \
 		-- $(ENGINE_BUILD)/3_scan.odb flow/dst_engine/cts.tcl flow/dst_engine/summary.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl flow/common/reports.tcl flow/common/checks.tcl $(ENGINE_SDC)
 
@@ -147,7 +147,7 @@ $(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/stamps/cts
 # violation that the router leaves.
 # Clock pins buffered on global-route wire lengths
 $(ENGINE_BUILD)/stamps/clock_slew: $(ENGINE_BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments route_threads \
+	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments route_critical_nets route_threads \
 		clock_slew_limit clock_slew_buffer \
 		-- $(ENGINE_BUILD)/4_cts.odb flow/dst_engine/clock_slew.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl $(ENGINE_SDC)
@@ -156,7 +156,7 @@ $(ENGINE_BUILD)/4_clock_slew.odb: $(ENGINE_BUILD)/stamps/clock_slew
 	$(call run_logged,$(ENGINE_ENV) $(OPENROAD_RUN) flow/dst_engine/clock_slew.tcl,$(ENGINE_BUILD)/logs/4_clock_slew.log,engine clock pin buffering)
 
 $(ENGINE_BUILD)/stamps/route: $(ENGINE_BUILD)/4_clock_slew.odb FORCE
-	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments antenna_diode \
+	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments route_critical_nets antenna_diode \
 		antenna_route_rounds route_threads route_iterations route_slack_limit setup_margin hold_margin route_hold_margin \
 		clock_slew_limit hold_delay_cells \
 		-- $(ENGINE_BUILD)/4_clock_slew.odb flow/dst_engine/route.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl \

@@ -16,7 +16,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route
+global_route -critical_nets_percentage $route_critical_nets
 estimate_parasitics -global_routing
 
 # Find the clock pins that the routed wires leave slow

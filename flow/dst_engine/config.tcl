@@ -59,6 +59,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+# The tree builder clusters the SRAMs and clock gates across the whole die by
+# default, and a cluster that spans two channels wires its leaf round the
+# banks. Clusters kept within a channel's height stay on one side.
+set cts_macro_cluster_diameter 60
 
 # Timing repair after the tree, in ns
 set setup_margin 0.05
@@ -71,6 +75,11 @@ set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 # The clock tree, scan and hold buffers need more tracks than the global
 # route probe's shares leave them.
 set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.10 Metal5 0.10}
+# With timing loaded, the global router gives the worst-slack nets first
+# choice of tracks by default. On this layout that left an overflow after
+# all 50 of its extra iterations, where without it 30 cleared every one, so
+# timing is left to the repair that follows each route.
+set route_critical_nets 0
 set antenna_diode sg13g2_antennanp
 set antenna_route_rounds 3
 set route_threads 8

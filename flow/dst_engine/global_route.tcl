@@ -27,7 +27,8 @@ foreach {layer adjustment} $adjustments {
 set congestion_file $build_dir/reports/4_global_route_congestion.rpt
 file delete -force $congestion_file
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+global_route -allow_congestion -verbose -critical_nets_percentage $route_critical_nets \
+    -congestion_report_file $congestion_file
 set route_log [utl::teeStringEnd]
 write_guides $build_dir/4_global_route.guide
 

@@ -25,7 +25,8 @@ foreach {layer adjustment} $route_adjustments {
 
 # Route globally, stopping on any overflow
 utl::teeStringBegin
-global_route -verbose -congestion_report_file $build_dir/reports/5_1_global_route_congestion.rpt
+global_route -verbose -critical_nets_percentage $route_critical_nets \
+    -congestion_report_file $build_dir/reports/5_1_global_route_congestion.rpt
 set route_log [utl::teeStringEnd]
 regexp {Total wirelength: (\d+) um} $route_log -> global_wirelength
 regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
