@@ -99,8 +99,8 @@ if {$kind eq "full"} {
     puts $record "Slew and load repair with margins of $::eco_slew_margin% and $::eco_cap_margin%, setup repair with a"
     puts $record "margin of $::setup_margin ns and hold repair with a margin of $::eco_hold_margin ns at both corners,"
 } elseif {$kind eq "sizing"} {
-    puts $record "Drivers sized up for slew and load, and hold repair with a margin of $::eco_hold_margin ns at both"
-    puts $record "corners,"
+    puts $record "Drivers sized up for slew and load, and hold repair with a margin of $::eco_hold_margin ns"
+    puts $record "at both corners,"
 } else {
     puts $record "Hold repair with a margin of $::eco_hold_margin ns at both corners,"
 }
