@@ -11,7 +11,10 @@ YOSYS ?= yosys
 # Run OpenROAD with address randomization off
 # The placer's and repair's results follow memory addresses, so two runs of
 # global placement on the same inputs placed 16,943 of 17,386 cells apart,
-# at four threads and at one. Without randomization two runs are identical.
+# at four threads and at one. Without randomization two runs in the same
+# directory are identical. A checkout at another path still places
+# differently, even with a fixed environment, so the flow must close on any
+# placement.
 OPENROAD ?= setarch -R openroad
 STAMP := $(PYTHON) flow/scripts/hash_stamp.py
 

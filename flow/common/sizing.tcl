@@ -50,8 +50,9 @@ proc size_up_drivers {skip rounds} {
     for {set round 0} {$round < $rounds} {incr round} {
         set drivers {}
         foreach name [limit_violators $skip] {
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-            if {$pin eq ""} {
+            # A macro's bus pin is not found by an escaped pattern
+            set pin [sta::find_pin $name]
+            if {$pin eq "" || $pin eq "NULL"} {
                 error "sizing: no pin $name"
             }
             if {[get_property $pin direction] ne "output"} {
