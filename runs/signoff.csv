@@ -1,18 +1,18 @@
 name,figure,value
 dst_engine,bench_decode_cycles,45912
 dst_engine,bench_decoded_bits,15304
-dst_engine,cell_area_um2,422274
+dst_engine,cell_area_um2,408561
 dst_engine,core_area_um2,1.03885e+06
 dst_engine,die_area_um2,1.06e+06
 dst_engine,excepted_endpoints,0
 dst_engine,exceptions,2
-dst_engine,hold_slack_ns,0.048804
+dst_engine,hold_slack_ns,0.07807
 dst_engine,period_ns,11.072
-dst_engine,power_mw,32.135
-dst_engine,setup_slack_ns,0.882922
+dst_engine,power_mw,31.157
+dst_engine,setup_slack_ns,0.630509
 dst_engine,synth_cells,16155
 dst_engine,timed_endpoints,24203
-dst_engine,wire_length_um,1.29209e+06
+dst_engine,wire_length_um,1.25641e+06
 ludlow,bench_decode_cycles,45912
 ludlow,bench_decoded_bits,15304
 ludlow,cell_area_um2,263369

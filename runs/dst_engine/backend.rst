@@ -12,17 +12,20 @@ corners, functional constraints.
 =================  =======  =========  =========  =========  =========
 stage              run (s)  slow WNS   slow hold  fast WNS   fast hold
 =================  =======  =========  =========  =========  =========
-scan stitching          31      0.600     -0.720         \-         \-
-clock tree              58      0.324      0.193      4.143      0.051
-global route            \-      0.242      0.094      3.989      0.037
-detailed route        1866      0.632     -0.024      4.091     -0.030
+scan stitching          20      0.160     -0.720         \-         \-
+clock tree              42      0.166      0.127      4.160      0.050
+global route            \-      0.444      0.201      4.166      0.082
+detailed route        1312      0.779      0.178      4.301      0.081
+ECO, two passes        884      0.632      0.186      4.222      0.078
 =================  =======  =========  =========  =========  =========
 
 Scan figures use placement parasitics and an ideal clock, the clock tree's
-placement parasitics, global route its own estimate, and detailed route the
-extracted wires with the capacitance scaled for each corner (1.12 and
-0.88). Setup TNS is 0 after every stage. The routing time includes two
-antenna rounds. Finish took 45 s, the three views 83 s and the stream 5 s.
+placement parasitics, global route its own estimate, and detailed route and
+ECO the extracted wires with the capacitance scaled for each corner (1.12
+and 0.88). Setup TNS is 0 after every stage. The routing time includes two
+antenna rounds. Finish took 30 s, the three views 60 s and the stream 3 s.
+The figures come from the build of commit ``d2581ef`` from an empty build
+folder, and the stage records in ``runs/dst_engine`` from the same run.
 
 Clock on the channel ports
 --------------------------
@@ -79,40 +82,55 @@ Clock tree
 ----------
 
 The tree is built with sg13g2_buf_16 at the root and sg13g2_buf_4 and
-sg13g2_buf_8 below it, sinks clustered by eight within 60 um, and a buffer
-every 100 um on long wires. The 21 clock gates take their own subtrees. The
-tree has 1,070 buffers and 63 delay buffers for 3,292 flops and eight SRAMs,
-which is more than the fanout limit needs: each gated net of 63 or 128 sinks
-gets an H-tree down to four sinks a leaf. A buffer distance of 200 um saved
-about 180 buffers and spread the arrivals by 0.44 ns instead of 0.38.
+sg13g2_buf_8 below it, register sinks clustered by eight within 60 um, and a
+buffer every 100 um on long wires. The 21 clock gates take their own
+subtrees. The eight SRAMs and the 21 clock gates are the sinks of a tree of
+their own, which the tree builder balances against the registers' tree with
+chains of delay buffers.
+
+By default the builder clusters those 29 sinks in fours within 1,569 um,
+the whole die, so one cluster could hold SRAMs and gates of two channels.
+Its leaf then sat in one channel and reached the other round the banks, and
+the delay chains, which the builder places on a straight line, were
+legalized on alternate sides of the banks. On a clean clone's placement bank
+3's chain of nine buffers crossed banks 3 and 4 five times, with about
+1,100 um of wire for each hop of 150 to 170 um. The clusters are now kept
+within 60 um, less than a channel's height.
+
+An SRAM's data pins hold for 0.98 ns at the slow corner, and the staging
+flops drive them directly, so SRAMs balanced to the registers need a delay
+cell on every data pin. After the tree, the delay buffers that feed only
+SRAM clock pins are removed (42 of 58 in this build), and each SRAM hangs on
+the net ahead of its chain. The SRAMs are then clocked about 0.9 ns ahead of
+the registers' mean at the slow corner. The read paths gain that time, and
+the write paths keep at least 2.6 ns of setup slack (A_MEN) at the slow
+corner on the routed wires.
 
 =================  ======  ======  ======
-register clock     least   mean    most
+clock arrival      least   mean    most
 =================  ======  ======  ======
-slow, after tree   1.880   2.032   2.255
-slow, routed       2.094   2.297   3.023
-fast, routed       0.863   0.964   1.351
+slow, after tree   1.241   2.166   2.341
+slow, routed       1.529   2.435   2.750
+fast, routed       0.662   1.031   1.197
 =================  ======  ======  ======
 
-The latest pins are the SRAMs' clocks (bank 3 at 3.02 ns). Without them,
-and at nominal capacitance, the registers spread from 2.00 to 2.51 ns at
-the slow corner. report_clock_skew reads 1.53 ns for setup, between a
-register and a history clock gate's clock pin, which is not a sink of the
-tree.
-
-Setup repair after the tree resized one cell. Hold repair added 1,089
-sg13g2_dlygate4sd3_1, most of them on the banks' data and mask inputs,
-whose hold time is 0.98 ns at the slow corner.
+The least arrivals are the SRAMs'. The tree has 1,069 buffers and 16
+delay buffers for 3,292 flops and eight SRAMs. Hold repair after the tree
+added 385 delay cells at a margin of 0.05 ns.
 
 Routing
 -------
 
 The global route has the settings of the probe except for the shares of
-tracks above, and its timing is repaired before detailed routing (37 hold
-buffers). The router's antenna repair added 64 diodes, and two rounds after
-detailed routing 10 more. Detailed routing ended with no violation after
-seven iterations, with 1,259,141 um of wire, and no net breaks an antenna
-rule.
+tracks above. With timing loaded, the router by default gives the nets
+with the worst slack first choice of tracks. On the clean clone's tree that
+left an overflow of 54 after all 50 extra iterations, where without it 30
+iterations cleared every one, so that priority is off and timing is left to
+the repair that follows. The routing stage repairs hold to 0.15 ns on
+global-route wires (968 delay cells). The router's antenna repair added 65
+diodes before detailed routing and two rounds after it 11 more. Detailed
+routing ended with no violation after five iterations, with 1,255,812 um of
+wire, and no net breaks an antenna rule.
 
 Clock pins and hold at routing
 ------------------------------
@@ -129,7 +147,8 @@ clock pins over 0.16 ns at the slow corner (four: the register above and
 three clock gates, 0.168 to 0.300 ns) and puts an sg13g2_buf_8 beside each.
 The routing stage repairs hold with a margin of 0.15 ns. Routed again, the
 global route had no clock pin over the limit, and detailed routing ended with
-no violation and no antenna net after one antenna round.
+no violation and no antenna net after one antenna round. In the build of
+``d2581ef`` no clock pin was over the limit, so the stage added no buffer.
 
 ECO
 ---
@@ -146,9 +165,13 @@ extracted wires and then the constraints, removes the fill, holds every
 placed cell, repairs slew and load (margins 10% and 20%) and hold (0.05 ns)
 at both corners, lets resized cells move, takes the wires off every net whose
 pins changed, and routes those nets again in the same detailed router, with
-antenna rounds and new fill. The first round added 7 buffers and 18 hold
-buffers and resized one cell; 51 nets were routed again with no violation.
-The partition's views, GDS and sign-off files now come from ``6_eco``.
+antenna rounds and new fill. The partition's views, GDS and sign-off files
+come from ``6_eco``. In the build of ``d2581ef`` the first pass added 12
+buffers on 20 nets, needed no hold repair at its 0.05 ns margin, and routed
+24 nets again with no violation and one diode. The second pass (below)
+took two of those buffers, on SRAM address pins, from sg13g2_buf_1 to
+sg13g2_buf_4 in two steps and routed 4 nets again
+(``runs/dst_engine/6_eco_1.txt``, ``6_eco.txt``).
 
 Sign-off
 --------
@@ -216,21 +239,57 @@ load 54 fF against 64 (an SRAM output), the worst slew 0.528 ns against
 Repeatability
 -------------
 
-A clean clone's build took the partition through the same stages from the
-committed files. Its global placement differed from this tree's, although
-the stage's inputs hashed the same: 16,943 of 17,386 cells stood elsewhere,
-and two more runs in the clone, at four threads and at one, differed again.
-At routing the clone's layout took 1,076 hold buffers (691 here) and its
-incremental global route stopped on congestion (GRT-0232). The placer's and
-repair's choices follow memory addresses, and with address randomization off
-(``setarch -R``) two global placements gave the same database byte for byte,
-so the flow now runs OpenROAD that way. The databases signed off above come
-from the earlier, randomized runs. A clean build under the new setting
-stopped at the same place. Its first global route needed extra iterations
-to clear its overflow, its clock tree reached the last registers at 3.40 ns
-(3.04 ns here), 1,073 endpoints missed hold before the repair, which gave up
-after 19 buffers (RSZ-0064), and the incremental global route after the
-repair overflowed (GRT-0232). This tree's routed partition therefore rests
-on a placement that the committed flow does not give again, and the routing
-stage needs more room, or a repair that keeps within it, before a clean
-build can close.
+With address randomization off (``setarch -R``), a stage run twice in the
+same directory gives the same database. A checkout at another path does not:
+its global placement differs from the first iteration on, even with a fixed
+environment, since the placer's choices follow memory addresses and the Tcl
+interpreter keeps the scripts' absolute paths on the same heap. A clean
+build therefore gets a placement of its own, and the flow must close on
+whichever it gets.
+
+A clean clone of commit ``0602d6b`` did not. Its routing stage stopped at
+the incremental global route after hold repair (GRT-0232): bank 3's SRAM
+clock came last at 3.40 ns on global-route wires, 1,073 endpoints were
+within the 0.15 ns hold margin, the repair gave up (RSZ-0064), and the route
+after it overflowed (145, in 122 routing cells, when the same stage was run
+with congestion allowed). Most of those cells lay at the middle
+channel's west mouth and over banks 2 and 3, where the SRAMs' delay chains
+crossed cells with no upright track. The clock tree and routing changes
+above (commit ``2763f6f``) went in together. On the same clone's placement
+the routing stage then closed:
+
+=======================================  ==============  ==============
+clone of ``0602d6b``, routing stage      before          after
+=======================================  ==============  ==============
+latest clock, slow, global route (ns)    3.396           2.527
+hold WNS before repair, fast (ns)        -0.292          -0.118
+endpoints within the hold margin         1,073           1,028
+global route after repair, overflow      145, stopped    0
+detailed route violations                \-              0
+extracted setup slow, hold fast (ns)     \-              +0.737, +0.114
+=======================================  ==============  ==============
+
+The build of ``d2581ef`` in this tree, from an empty build folder, placed
+the partition differently again and closed with the figures at the top.
+
+Sign-off of the clean build
+---------------------------
+
+``make signoff`` from the empty build folder ran ``signoff run
+signoff/dst_engine.toml --record`` on that build's ECO database, at commit
+``d2581ef``, and gave SIGNOFF PASS with 28 checks passing:
+
+=======================  ===================================================
+check                    figure
+=======================  ===================================================
+slack                    setup +0.631 ns slow, hold +0.078 ns fast
+clocks                   clock pin slew 78 ps (typical), port registers
+                         within 0.316 ns of the mean (slow)
+electrical               worst load 48.7 fF against 64 (an SRAM output),
+                         worst slew 2.475 ns against 2.507 (slow)
+power, ir                31.2 mW over the workload, static drop 0.037%
+drc, lvs                 kit decks, no marker
+=======================  ===================================================
+
+The figures are in ``runs/signoff.csv``. The earlier runs above were on
+databases of earlier, randomized builds.
