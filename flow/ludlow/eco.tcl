@@ -60,7 +60,35 @@ if {$kind eq "full"} {
         repair_timing -setup -setup_margin $::setup_margin -sequence "unbuffer,sizeup,swap,buffer"
     }
 } elseif {$kind eq "sizing"} {
-    set repair {puts "eco: [size_up_drivers $::board_pad_pins 4] drivers sized up"}
+    set repair {
+        puts "eco: [size_up_drivers $::board_pad_pins 4] drivers sized up"
+
+        # Buffer the drivers that no stronger cell replaces
+        # A hold delay cell comes in one drive strength only, and one drove
+        # 334 fF of routed wire against 300.
+        set split_buffer sg13g2_buf_4
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set split_drivers {}
+        foreach violator [limit_violators $::board_pad_pins] {
+            set driver [sta::find_pin $violator]
+            if {[get_property $driver direction] ne "output"} {
+                set driver [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == output"]
+            }
+            lappend split_drivers [get_full_name $driver]
+        }
+        set split_count 0
+        foreach driver_name [lsort -unique $split_drivers] {
+            set driver [sta::find_pin $driver_name]
+            set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            lassign [$driver_inst getLocation] driver_x driver_y
+            insert_buffer -buffer_cell $split_buffer -net [get_nets -of_objects $driver] \
+                -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+                -buffer_name eco_split_buffer$split_count -net_name eco_split_net$split_count
+            puts "eco: $driver_name buffered with $split_buffer"
+            incr split_count
+        }
+    }
 } elseif {$kind eq "hold"} {
     set repair {}
 } else {
@@ -99,8 +127,8 @@ if {$kind eq "full"} {
     puts $record "Slew and load repair with margins of $::eco_slew_margin% and $::eco_cap_margin%, setup repair with a"
     puts $record "margin of $::setup_margin ns and hold repair with a margin of $::eco_hold_margin ns at both corners,"
 } elseif {$kind eq "sizing"} {
-    puts $record "Drivers sized up for slew and load, and hold repair with a margin of $::eco_hold_margin ns"
-    puts $record "at both corners,"
+    puts $record "Drivers sized up for slew and load, or buffered where no cell is stronger, and hold repair"
+    puts $record "with a margin of $::eco_hold_margin ns at both corners,"
 } else {
     puts $record "Hold repair with a margin of $::eco_hold_margin ns at both corners,"
 }
