@@ -5,10 +5,11 @@ Each row is a flow stage as last run, at the slow corner (1.08 V, 125 C) with
 the functional constraints, 5% derates and 0.33 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
-flow's sessions after the tree load both corners; "one corner" marks a
-session with one. The partition's figures come from commits ``5c7389a`` to
-``e875a9b``, and the chip's routed figures from commit ``a8a8895``. The
-chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
+flow's sessions after the tree load both corners. Every figure comes from
+``make signoff`` run from an empty build folder at commit ``2a91720``
+(``dst_engine/backend.rst`` and ``ludlow/backend.rst`` give the invocations),
+and the partition's global route from its probe stage on the same placement.
+The chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -28,55 +29,55 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
-     - 270,582 (16,163 cells)
+     - 273,182 (16,163 cells)
    * - ``dst_engine``
      - placement
-     - +0.686
+     - +0.872
      - 0
      - \-
      - \-
      - \-
-     - 337,560
+     - 347,693
    * - ``dst_engine``
      - global route
-     - +0.256
+     - +0.479
      - 0
      - \-
      - 0
      - \-
-     - 337,560
+     - 347,693
    * - ``dst_engine``
      - clock tree
-     - +0.324
+     - +0.166
      - 0
-     - +0.193 (slow), +0.051 (fast)
+     - +0.127 (slow), +0.050 (fast)
      - \-
      - \-
-     - \-
+     - 391,225
    * - ``dst_engine``
      - detailed route, extracted
-     - +0.385
+     - +0.779
      - 0
-     - +0.031 (slow), -0.014 (fast)
+     - +0.178 (slow), +0.081 (fast)
      - 0
      - 0 router markers
-     - 408,899
+     - \-
    * - ``dst_engine``
      - ECO, two passes, extracted
-     - +0.888
+     - +0.632
      - 0
-     - +0.206 (slow), +0.051 (fast)
+     - +0.186 (slow), +0.078 (fast)
      - \-
      - 0 router markers
-     - 422,274
+     - 408,561
    * - ``dst_engine``
      - sign-off (SIGNOFF PASS)
-     - +0.883
+     - +0.631
      - 0
-     - +0.049 (fast)
+     - +0.078 (fast)
      - \-
      - kit deck: PASS
-     - 422,274
+     - 408,561
    * - ``ludlow``
      - synthesis
      - \-
@@ -84,7 +85,7 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
-     - 178,336 (10,062 cells)
+     - 181,381 (10,154 cells)
    * - ``ludlow``
      - placement
      - \-
@@ -92,52 +93,52 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
-     - 232,142
+     - 231,909
    * - ``ludlow``
-     - clock tree, one corner
-     - +0.196
+     - clock tree
+     - +0.069
      - 0
-     - +0.031 (slow), +0.051 (fast)
+     - +0.185 (slow), +0.053 (fast)
      - \-
      - \-
      - \-
    * - ``ludlow``
      - global route
-     - +0.266
+     - +0.093
      - 0
-     - +0.119 (fast)
+     - +0.148 (fast)
      - 0
      - \-
      - \-
    * - ``ludlow``
      - detailed route, extracted
-     - -0.901
-     - -10.184
-     - +0.364 (slow), +0.113 (fast)
+     - -1.367
+     - -13.447
+     - +0.115 (slow), +0.122 (fast)
      - \-
      - 0 router markers
      - \-
    * - ``ludlow``
      - ECO, four passes, extracted
-     - +0.185
+     - +0.314
      - 0
-     - +0.341 (slow, shift), +0.059 (fast)
+     - +0.108 (slow), +0.083 (fast)
      - \-
      - 0 router markers
-     - 263,369
+     - 261,707
    * - ``ludlow``
      - sign-off (SIGNOFF OPEN)
-     - +0.185
+     - +0.312
      - 0
-     - +0.059 (fast)
+     - +0.083 (fast)
      - \-
      - kit deck: PASS
-     - 263,369
+     - 261,707
    * - both
      - flat timing
-     - +0.185
+     - +0.312
      - 0
-     - +0.059 (fast)
+     - +0.082 (fast)
      - \-
      - \-
      - \-

@@ -15,17 +15,17 @@ dst_engine,timed_endpoints,24203
 dst_engine,wire_length_um,1.25641e+06
 ludlow,bench_decode_cycles,45912
 ludlow,bench_decoded_bits,15304
-ludlow,cell_area_um2,263369
+ludlow,cell_area_um2,261707
 ludlow,core_area_um2,4.72805e+06
 ludlow,cycles_per_bit,3
 ludlow,die_area_um2,8.65865e+06
-ludlow,excepted_endpoints,317
+ludlow,excepted_endpoints,319
 ludlow,exceptions,45
-ludlow,hold_slack_ns,0.058807
+ludlow,hold_slack_ns,0.082515
 ludlow,max_delays_ns,156.432
 ludlow,multicycles,2
 ludlow,period_ns,44.288
-ludlow,setup_slack_ns,0.185133
+ludlow,setup_slack_ns,0.312323
 ludlow,synth_cells,10123
-ludlow,timed_endpoints,13842
-ludlow,wire_length_um,968586
+ludlow,timed_endpoints,13843
+ludlow,wire_length_um,995935

@@ -101,7 +101,8 @@ tree, took the clock 1.59 ns before the mean (limit 1.5 ns).
 After the tree, the CTS stage now moves the serializer gate's clock pin up
 the core tree one buffer at a time while its registers arrive more than
 0.2 ns after the mean. Four moves took them from 0.68 to 0.18 ns after it,
-on placement parasitics. In shift the stage then puts delay cells
+on placement parasitics, and in the clean build of commit ``2a91720`` five
+moves took them from 0.71 to 0.10 ns. In shift the stage then puts delay cells
 (sg13g2_dlygate4sd3_1) on the clock pins of the synchronizer's registers
 and of the REFCLK enable register, which hangs at the select too, until each
 is within 1.0 ns of the mean. Only those pins move behind the delay cells,
@@ -133,22 +134,28 @@ DSD to sign-off.
 Routing and ECO
 ---------------
 
-Global route has no overflow, and timing after its repair is +0.266 ns for
-setup and +0.119 ns for hold. The partition's edge gets 304 antenna diodes,
+Global route has no overflow, and timing after its repair is +0.093 ns for
+setup and +0.148 ns for hold. The partition's edge gets 304 antenna diodes,
 since its abstract carries no antenna values. Detailed routing ends with no
-violation and no antenna net after two rounds (``runs/ludlow/route.txt``).
+violation and no antenna net after three rounds (``runs/ludlow/route.txt``).
+The figures in this section come from the build of commit ``2a91720`` from
+an empty build folder, on the partition of that build.
 
 Extracted, setup missed by 1.744 ns at the slow corner in the run of commit
 ``f2a5e1c``, on paths through sg13g2_buf_1 fanout buffers that placement
-repair had left driving 0.28 to 0.42 pF of routed corridor wire, and by
-0.901 ns in the run of commit ``a8a8895``. The ECO repairs slew, load and
-setup on the extracted wires in a first functional pass and what that pass's
-new wires cost in a second. The buffers that these passes add are estimated
-before they are routed, and in the earlier run three of them drove up to
-360 fF against 300 once routed. A third functional pass therefore sizes up
-the drivers that the extracted wires put over a slew or load limit, as the
-partition's second pass does, and adds buffers only for hold; it took two
-buf_1 to buf_2 and one scan flop to the next drive. A shift pass repairs
+repair had left driving 0.28 to 0.42 pF of routed corridor wire, by
+0.901 ns in the run of commit ``a8a8895``, and by 1.367 ns in the clean
+build. The ECO repairs slew, load and setup on the extracted wires in a
+first functional pass and what that pass's new wires cost in a second. In
+the clean build the first pass met setup on its own estimate, extraction
+after it read -1.367 ns again, and the second pass met it. The buffers that
+these passes add are estimated before they are routed, and in an earlier
+run three of them drove up to 360 fF against 300 once routed. A third
+functional pass therefore sizes up the drivers that the extracted wires put
+over a slew or load limit, as the partition's second pass does, and adds
+buffers only for hold. A driver that has no stronger cell gets an
+sg13g2_buf_4 after it: in the clean build a hold delay cell, which the kit
+has in one drive strength, drove 334 fF against 300. A shift pass repairs
 shift hold. Each pass routes its own changes with no violation and no
 antenna net (``runs/ludlow/6_eco_func1.txt`` to ``6_eco_func3.txt``,
 ``6_eco.txt``):
@@ -156,11 +163,11 @@ antenna net (``runs/ludlow/6_eco_func1.txt`` to ``6_eco_func3.txt``,
 ==================  ==========  ==========  ==========  ==========  ===========
 stage               slow setup  slow hold   fast setup  fast hold   slew, load
 ==================  ==========  ==========  ==========  ==========  ===========
-routed, extracted   -0.901      +0.364      +3.137      +0.113      37, 8
-ECO func pass 1     +0.272      +0.364      +3.139      +0.095      3, 3
-ECO func pass 2     +0.210      +0.364      +3.139      +0.095      0, 3
-ECO func pass 3     +0.185      +0.364      +3.139      +0.059      0, 0
-ECO shift pass      +2.571      +0.341      +4.238      +0.059      0, 0
+routed, extracted   -1.367      +0.115      +3.082      +0.122      36, 10
+ECO func pass 1     -1.367      +0.107      +3.081      +0.122      0, 5
+ECO func pass 2     +0.277      +0.108      +3.081      +0.122      0, 5
+ECO func pass 3     +0.314      +0.108      +3.081      +0.083      0, 0
+ECO shift pass      +2.571      +0.108      +4.584      +0.083      0, 0
 ==================  ==========  ==========  ==========  ==========  ===========
 
 The slew and load counts are the pins over their limits at both corners,
@@ -172,32 +179,34 @@ Checks on the final databases
 -----------------------------
 
 ``tests/flat/run.sh`` times both levels' final netlists and extracted wires
-in one session a mode and corner, and passes on the databases of commits
-``a8a8895`` (chip) and ``e875a9b`` (partition):
+in one session a mode and corner, and passes on the databases of the clean
+build of commit ``2a91720``:
 
 ==========  ==========  ==========  ==========  ==========
 session     setup WNS   hold WNS    recovery    removal
 ==========  ==========  ==========  ==========  ==========
-func slow   +0.185      +0.306      +2.050      +0.686
-func fast   +3.139      +0.059      +7.654      +0.191
-shift slow  +2.571      +0.306      +3.333      +0.839
-shift fast  +6.671      +0.059      +4.238      +1.384
+func slow   +0.312      +0.108      +3.090      +0.700
+func fast   +3.081      +0.082      +8.063      +0.209
+shift slow  +2.571      +0.108      +4.121      +0.638
+shift fast  +6.671      +0.082      +4.584      +1.233
 ==========  ==========  ==========  ==========  ==========
 
 Its first real run joined none of the partition's 303 pins to the chip's
 nets, because the extractor writes the instance as ``u_decode\.u_engine``;
 the stitch now compares names without the escapes. At the slow corner the
-core clock reaches the chip's registers at 3.31 ns on average and the
-partition's at 3.78 ns, so the partition's registers run 0.47 ns late, a
-figure that the root-fed partition clock leaves and that the timing above
-includes.
+core clock reaches the chip's registers at 3.41 ns on average, the
+partition's at 4.03 ns and the partition's SRAMs at 3.36 ns, so the
+partition's registers run 0.62 ns late, a figure that the root-fed
+partition clock leaves and that the timing above includes.
 
 ``tests/scan/run.sh chip`` shifts through the four chains of the final chip
 netlist into the partition's and passes, with the PLL's RESET high at every
-edge in test mode. ``flow/check/utilization.py`` gives 52.1% over the L on
-the final databases; with the old core box given to it
-(``--core-size "2100 1999.62"``) it fails at 58.9%, and on a missing
-database it fails too.
+edge in test mode. ``flow/check/utilization.py`` gives 51.8% over the L on
+the final databases of the clean build (52.1% on those of commit
+``a8a8895``, from which the core box was sized); with the old core box given
+to it (``--core-size "2100 1999.62"``) it failed at 58.9%, and on a missing
+database it fails too. The cells of both levels came out 2.2% smaller in the
+clean build (670,268 against 685,643 um2).
 
 Sign-off
 --------
@@ -210,23 +219,34 @@ command. The earlier run's 46 markers (fill spacing on Metal2 and Metal3, one
 Metal4 window and one NW.b1) came from a development state of the fill
 script and from the row halo, both fixed above.
 
-``signoff run signoff/ludlow.toml --record`` at commit ``5698936`` then gave
-SIGNOFF OPEN, with 24 checks passing:
+``signoff run signoff/ludlow.toml --record`` at commit ``5698936`` gave
+SIGNOFF OPEN with 24 checks passing on the layout of commit ``a8a8895``.
+``make signoff`` from an empty build folder at commit ``2a91720`` then ran it
+on the clean build's layout and gave SIGNOFF OPEN again, with the same 24
+checks passing and the same seven open:
 
 ========================  =======  ==========================================
 check                     verdict  figure or what fails
 ========================  =======  ==========================================
-slack                     PASS     setup +0.185 ns slow, hold +0.059 ns fast,
+slack                     PASS     setup +0.312 ns slow, hold +0.083 ns fast,
                                    DSD inside its window at every corner
-clocks                    PASS     core port registers within 0.052 ns of the
-                                   mean, shift within 0.962 ns, slew 76 ps
-drc, lvs                  PASS     kit decks, no marker
+                                   (output hold +2.856 ns slow)
+clocks                    PASS     core port registers within 0.143 ns of the
+                                   mean, shift within 1.011 ns, slew 147 ps
+drc, lvs                  PASS     kit decks, no marker (DRC 2,362 s)
 levels                    PASS     the partition's run passes on this GDS
-electrical                OPEN     MISO's pad at 10.25 pF against 10 pF
+electrical                OPEN     MISO's pad at 10.25 pF against 10 pF, and
+                                   no other pin over a limit
 gatesim, power, ir        OPEN     the bench does not build (``tool:``)
 equiv, rtl                OPEN     scan_in and analog pad pins (``tool:``)
 routing                   OPEN     28 ports on TopMetal2 (``tool:``)
 ========================  =======  ==========================================
+
+The worst clock pin slew, 147 ps against 150 at the typical corner, is at
+the PLL-side synchronizer's first register, behind the delay cells that the
+shift stage puts on its clock pin. Its first sign-off run had also found a
+hold delay cell driving 334 fF against 300, which the ECO's sizing pass now
+buffers (Routing and ECO above).
 
 MISO's load is the 10 pF board load and the pad pin's own capacitance,
 0.249 pF in the kit's Liberty, which the timer counts for a three-state pin.
@@ -236,11 +256,12 @@ bidirectional pads have the same table range and pin capacitances of 0.17 to
 10.34 pF), and a two-state pad with longer tables would drive MISO while
 CS_N is high. No pad of the kit meets it, so the RTL stays as it is.
 
-The three faults of the command were tried again with signoff 1.6d and are
-unchanged. ``tests/power`` stands in for the gate simulation, power and IR
-drop: every bench run passes on the final netlists from all-zero and random
-starts, and the estimates at the typical corner are 70.6 mW and a static
-drop of 0.97% (VDD) and 0.81% (VSS) against 2% (``tests/power/README.rst``).
+The three faults of the command were tried again with signoff 1.6d in the
+clean build's run and are unchanged. ``tests/power`` stands in for the gate
+simulation, power and IR drop: every bench run passes on the final netlists
+from all-zero and random starts, and the estimates at the typical corner are
+69.5 mW and a static drop of 0.95% (VDD) and 0.79% (VSS) against 2%
+(``tests/power/README.rst``).
 
 A stricter copy of the kit's antenna deck, which does not count a diode that
 only a higher metal joins, was run once on the chip's GDS (the recipe of

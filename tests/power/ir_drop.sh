@@ -19,8 +19,8 @@ export PARTITION_LIB_STEM="$(realpath -ms "$partition_views/dst_engine_")"
 # The chip's share of the static drop, and the partition's own drop from
 # its sign-off run (the partition's backend run record) at its power there
 limit_percent=2.0
-partition_drop_percent=0.036
-partition_signoff_mw=32.1
+partition_drop_percent=0.037
+partition_signoff_mw=31.2
 
 fail() {
     echo "IR DROP ESTIMATE FAIL: $1"

@@ -19,27 +19,28 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-The partition is signed off: `signoff run signoff/dst_engine.toml --record`
-on its ECO database of commit `e875a9b` gives SIGNOFF PASS. The chip is not:
-`signoff run signoff/ludlow.toml --record` on the chip's layout of commit
-`a8a8895` (run at commit `5698936`) gives SIGNOFF OPEN, with MISO's load and
+Every figure below comes from `make -j2 signoff` run from an empty build
+folder at commit `2a91720`, which rebuilt both levels from the committed
+files. The partition is signed off: `signoff run signoff/dst_engine.toml
+--record` on its ECO database gives SIGNOFF PASS. The chip is not: `signoff
+run signoff/ludlow.toml --record` gives SIGNOFF OPEN, with MISO's load and
 three faults of the command left, each in `signoff/pending`. Both runs'
 figures are in `runs/signoff.csv`, and the project's own checks ran on the
 same databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.33 ns uncertainty | slack >= 0 | partition +0.883 ns, chip +0.185 ns (sign-off at each level); flat across both levels +0.185 ns | `runs/signoff.csv`, `tests/flat` |
-| Hold, fast corner | slack >= 0 | partition +0.049 ns, chip +0.059 ns (sign-off, worst of both modes); flat +0.059 ns | as above |
-| Shift at 20 MHz | slack >= 0 | flat: setup +2.571 ns, hold +0.059 ns | `tests/flat` |
+| Core clock, slow corner, 5% OCV, 0.33 ns uncertainty | slack >= 0 | partition +0.631 ns, chip +0.312 ns (sign-off at each level); flat across both levels +0.312 ns | `runs/signoff.csv`, `tests/flat` |
+| Hold, fast corner | slack >= 0 | partition +0.078 ns, chip +0.083 ns (sign-off, worst of both modes); flat +0.082 ns | as above |
+| Shift at 20 MHz | slack >= 0 | flat: setup +2.571 ns, hold +0.082 ns | `tests/flat` |
 | Sustained decode | <= 4.25 cycles a bit over >= 40,000 cycles | 3.000 (45,912 cycles, 15,304 bits) | sign-off bench run, `runs/signoff.csv` |
-| DSD within 5 ns of DSDCLK | 5 ns | passes sign-off's slack check at every corner; output hold +2.735 ns at the slow corner | chip sign-off run |
+| DSD within 5 ns of DSDCLK | 5 ns | passes sign-off's slack check at every corner; output hold +2.856 ns at the slow corner | chip sign-off run |
 | SREADY clock-to-out, MISO valid | 12 ns, 40 ns | both within sign-off's slack check | chip sign-off run |
-| Port registers near the mean clock arrival | 0.5 ns (core), 1.5 ns (shift) | 0.052 ns, 0.962 ns | chip sign-off run |
-| Utilization over the L | 52% | 52.1% on the final databases (chip cells 263,369 um2, partition cells 422,274 um2, SRAMs 1,718,464 um2, L 4,612,445 um2) | `flow/check/utilization.py` |
+| Port registers near the mean clock arrival | 0.5 ns (core), 1.5 ns (shift) | 0.143 ns, 1.011 ns | chip sign-off run |
+| Utilization over the L | 52% | 51.8% on the final databases, the core box sized to 52.1% on those of commit `a8a8895` (chip cells 261,707 um2, partition cells 408,561 um2, SRAMs 1,718,464 um2, L 4,612,445 um2) | `flow/check/utilization.py` |
 | Outline | | die 2,994 x 2,892 um (8,658,648 um2), core 2,229.60 x 2,120.58 um | `runs/ludlow/backend.rst` |
-| Static IR drop | 2% chip, 1% partition | partition 0.036% (sign-off); chip VDD 0.97%, VSS 0.81% (own estimate, typical corner) | `runs/signoff.csv`, `tests/power` |
-| Power | | partition 32.1 mW over the workload (sign-off); chip 70.6 mW in a full-rate decode window (own estimate, typical corner) | as above |
+| Static IR drop | 2% chip, 1% partition | partition 0.037% (sign-off); chip VDD 0.95%, VSS 0.79% (own estimate, typical corner) | `runs/signoff.csv`, `tests/power` |
+| Power | | partition 31.2 mW over the workload (sign-off); chip 69.5 mW in a full-rate decode window (own estimate, typical corner) | as above |
 | DRC | no marker | partition and chip pass the kit's deck in sign-off | `runs/signoff.csv` |
 | Scan | four chains, 20 MHz | partition 4 x 823 flops, chip 581 to 584 flops a chain into them; shift simulation passes on both final netlists | `tests/scan` |
 | Coverage | 90% of lines and branches | chip 99.9% and 99.3%, partition 100% and 100% | `runs/coverage.rst` |
@@ -56,7 +57,9 @@ and fill; the partition's sign-off; the project's own checks (four-state
 reset simulation, scan shift through every chain, flat timing across both
 levels, the chip's gate simulation, power and IR-drop estimate in
 `tests/power`, utilization over the L, the floorplan check), each seen to fail
-on a bad input; the core resize to 52% over the L.
+on a bad input; the core resize to 52% over the L; `make signoff` from an
+empty build folder, which rebuilds both levels and runs both sign-off runs
+and the own checks.
 
 At the chip, slack, clocks, constraints, exceptions, crossings, placement,
 macros, grid, antenna, corners, parasitics, DRC, LVS, levels, bench, coverage
@@ -64,7 +67,9 @@ and mutants pass.
 
 Open, each with its figure and cause in `signoff/pending`:
 - Chip electrical: MISO's tri-state pad drives 10.25 pF against its tables'
-  10 pF, the 10 pF board load plus the pad pin's own 0.249 pF. Every
+  10 pF, the 10 pF board load plus the pad pin's own 0.249 pF. The
+  interface requirements give a 10 pF load for SREADY and DSD only; the
+  specification's limit holds every output, MISO too, to 10 pF. Every
   tri-state and bidirectional pad of the kit has tables that end at 10 pF, so
   no pad of the kit meets it, and a two-state pad would drive MISO while CS_N
   is high.
@@ -78,19 +83,14 @@ Open, each with its figure and cause in `signoff/pending`:
   rewire, and the analog pads' pad pins (`tool:`).
 - Chip routing: the 28 signal ports sit on the bond pads' TopMetal2, which the
   top-layer rule counts (`tool:`).
-- A clean build has not yet reproduced the partition's routed layout, and
-  `make signoff` has not run from a clean checkout. Global placement followed
-  memory addresses, so a clean clone placed the partition differently from
-  this tree; its routing stage then inserted 1,076 hold buffers (691 here)
-  and stopped on global-route congestion (GRT-0232). OpenROAD now runs with
-  address randomization off (`setarch -R`), under which two global placements
-  of the partition were identical. The signed-off databases come from the
-  earlier runs. A clean build under the new setting stopped at the same
-  place: its clock tree reached the last registers 0.36 ns later than this
-  tree's, 1,073 endpoints missed hold before the routing stage's repair,
-  which gave up after 19 buffers, and the incremental global route then
-  overflowed (GRT-0232). In this tree both levels' flows ran through make,
-  and both sign-off runs and `make own-checks` passed on their databases.
+
+A stage run twice in the same directory gives the same database, since
+OpenROAD runs with address randomization off (`setarch -R`). A checkout at
+another path still places the partition differently, because the placer's
+choices follow memory addresses, so the flow is made to close on any
+placement rather than on one: a clean clone's placement and this tree's
+build from an empty folder both route with no violation, and the second is
+the one signed off (`runs/dst_engine/backend.rst`, Repeatability).
 
 A run of a stricter copy of the kit's antenna deck, which does not count a
 diode that only a higher metal joins, found 13 gates of the chip at
@@ -117,7 +117,7 @@ mutants` and `--only coverage` at both levels in one, and both levels' flows
 through placement with their checks and `signoff run --early` on both placed
 databases in the other. It ends with a line `ci: N passed, M failed`, and a
 check that leaves no verdict counts as failed. A fresh clone of commit
-`497333d` with an empty HOME gave `ci: 15 passed, 0 failed` in 775 s.
+`2a91720` with an empty HOME gave `ci: 15 passed, 0 failed` in 785 s.
 
 The flow stages are make targets, each redone only when the content of its
 inputs changes:
