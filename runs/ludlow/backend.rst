@@ -264,10 +264,27 @@ from all-zero and random starts, and the estimates at the typical corner are
 (``tests/power/README.rst``).
 
 A stricter copy of the kit's antenna deck, which does not count a diode that
-only a higher metal joins, was run once on the chip's GDS (the recipe of
-``signoff help closing`` for IHP). It found 13 gates, near (1141, 712),
-(1120, 712), (540, 345), (188, 916) and (857, 151 to 157) um, at cumulative
-ratios of 200.4 to 214.1 against 200. The kit's own deck passes.
+only a higher metal joins, was run once on the chip's GDS of commit
+``a8a8895`` (the recipe of ``signoff help closing`` for IHP). It found 13
+gates, near (1141, 712), (1120, 712), (540, 345), (188, 916) and (857, 151
+to 157) um, at cumulative ratios of 200.4 to 214.1 against 200. On the clean
+build's GDS (commit ``2a91720``, 16 minutes) it found gate shapes in four
+places:
+
+==========================  ===========================================  ==========
+place (um)                  gate and net                                 ratio
+==========================  ===========================================  ==========
+(1447, 848 and 850)         partition: hold8325/A on its input cs_data[0]  372.4
+(1110, 708 and 710)         u_clocks.u_lock_ref_sync.meta_reg/D, pll_lock  246.3
+(857, 159 to 162)           inside the south pad ring (kit I/O cells)      202.3
+(177, 964 to 967)           inside pad_SDATA_1 (sg13g2_IOPadIn)            200.2
+==========================  ===========================================  ==========
+
+The first two have no diode below the metal that makes the ratio: Metal3
+carries 346 of the 372 inside the partition, where the diode for cs_data[0]
+sits on the chip's side of the pin, and Metal3 carries 198 of the 246 on
+pll_lock, which comes from the PLL in the southwest corner. They are open
+(README). The kit's own deck passes in sign-off.
 
 The IR-drop estimate also shows how the grid is fed. The core ring meets the
 pad ring's supply buses only through TopMetal2 straps on the west and east

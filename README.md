@@ -92,10 +92,15 @@ placement rather than on one: a clean clone's placement and this tree's
 build from an empty folder both route with no violation, and the second is
 the one signed off (`runs/dst_engine/backend.rst`, Repeatability).
 
-A run of a stricter copy of the kit's antenna deck, which does not count a
-diode that only a higher metal joins, found 13 gates of the chip at
-cumulative ratios of 200.4 to 214.1 against 200. The kit's own deck passes in
-sign-off (`runs/ludlow/backend.rst`).
+Also open: a run of a stricter copy of the kit's antenna deck, which does
+not count a diode that only a higher metal joins, found two gates well over
+the limit of 200 on the clean build's GDS. A delay cell inside the partition
+on its input cs_data[0] reaches 372 (Metal3), since that input's diode sits
+on the chip's side of the pin, and the REFCLK synchronizer of pll_lock
+reaches 246. Two more, at 200.2 and 202.3, are inside the kit's I/O cells.
+The kit's own deck passes in sign-off (`runs/ludlow/backend.rst`). A diode
+beside the first gate of each partition input and beside that synchronizer's
+D pin is the next step.
 
 ## Tools
 
@@ -138,6 +143,14 @@ partition and then the chip, and the project's own checks (`tests/fourstate`,
 check). It takes hours and runs outside CI; `make -k signoff` goes on past a
 failing step. Run one make at a time: the chip's stages depend on the
 partition's views.
+
+The build of commit `2a91720` ran as three invocations of `make -j2 signoff`
+on one build folder that started empty, in about three hours. The first
+stopped at the partition's second ECO pass, whose sizing script did not find
+an SRAM's bus pin (fixed in `d2581ef`). The second was stopped after the
+chip's sign-off run found a hold delay cell over its load limit (fixed in
+`2a91720`). The third ran the chip's ECO and everything after it. Every
+stage's inputs hash the same as at `2a91720`, so no stage would run again.
 
 `build/` holds every product. It may be a link to a folder elsewhere, and it is
 never committed.
