@@ -1,11 +1,12 @@
 Partition from placement to layout
 ==================================
 
-The placed partition is taken on by five make targets, each reading the
+The placed partition is taken on by six make targets, each reading the
 checkpoint before it: ``engine-scan`` (3_scan.odb), ``engine-cts``
-(4_cts.odb), ``engine-route`` (5_route.odb and its DEF), ``engine-finish``
-(6_final.odb, DEF and netlist, and the chip's views dst_engine.lef and
-dst_engine_{slow,typ,fast}.lib) and ``engine-gds`` (6_final.gds). Timing
+(4_cts.odb), ``engine-route`` (4_clock_slew.odb, then 5_route.odb and its
+DEF), ``engine-finish`` (6_final.odb), ``engine-eco`` (6_eco.odb, DEF and
+netlist, and the chip's views dst_engine.lef and
+dst_engine_{slow,typ,fast}.lib) and ``engine-gds`` (6_eco.gds). Timing
 below is in ns, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 corners, functional constraints.
 
