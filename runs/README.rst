@@ -156,11 +156,12 @@ Record                                 What it decided
                                        clock is met at placement
 ``bench.rst``                          the testbench and its sign-off run
 ``dst_engine/backend.rst``             scan chains, clock tree, routing, the clock
-                                       pin buffering, the ECO and sign-off of the
-                                       partition
+                                       pin buffering, the ECO, a clean build's
+                                       repeatability and sign-off of the partition
 ``ludlow/backend.rst``                 the core resize, the gap blockage, scan,
                                        clock trees with shift balancing, routing,
-                                       the ECO, flat timing and sign-off of the chip
+                                       the ECO, flat timing, sign-off and the strict
+                                       antenna deck of the chip
 ``coverage.rst``                       the tests that took coverage over 90% and the
                                        bench under 40 s
 ``tests/power/README.rst``             the chip's own gate simulation, power and

@@ -271,14 +271,14 @@ to 157) um, at cumulative ratios of 200.4 to 214.1 against 200. On the clean
 build's GDS (commit ``2a91720``, 16 minutes) it found gate shapes in four
 places:
 
-==========================  ===========================================  ==========
-place (um)                  gate and net                                 ratio
-==========================  ===========================================  ==========
-(1447, 848 and 850)         partition: hold8325/A on its input cs_data[0]  372.4
-(1110, 708 and 710)         u_clocks.u_lock_ref_sync.meta_reg/D, pll_lock  246.3
-(857, 159 to 162)           inside the south pad ring (kit I/O cells)      202.3
-(177, 964 to 967)           inside pad_SDATA_1 (sg13g2_IOPadIn)            200.2
-==========================  ===========================================  ==========
+==========================  ==============================================  ==========
+place (um)                  gate and net                                    ratio
+==========================  ==============================================  ==========
+(1447, 848 and 850)         partition: hold8325/A on its input cs_data[0]   372.4
+(1110, 708 and 710)         u_clocks.u_lock_ref_sync.meta_reg/D, pll_lock   246.3
+(857, 159 to 162)           inside the south pad ring (kit I/O cells)       202.3
+(177, 964 to 967)           inside pad_SDATA_1 (sg13g2_IOPadIn)             200.2
+==========================  ==============================================  ==========
 
 The first two have no diode below the metal that makes the ratio: Metal3
 carries 346 of the 372 inside the partition, where the diode for cs_data[0]
