@@ -121,8 +121,9 @@ lock,design,bench`, and the mutants and coverage under `signoff run --only
 mutants` and `--only coverage` at both levels in one, and both levels' flows
 through placement with their checks and `signoff run --early` on both placed
 databases in the other. It ends with a line `ci: N passed, M failed`, and a
-check that leaves no verdict counts as failed. A fresh clone of commit
-`2a91720` with an empty HOME gave `ci: 15 passed, 0 failed` in 785 s.
+check that leaves no verdict counts as failed. Fresh clones with an empty
+HOME gave `ci: 15 passed, 0 failed` at commit `2a91720` (785 s) and at
+commit `d88603d` (854 s).
 
 The flow stages are make targets, each redone only when the content of its
 inputs changes:
