@@ -269,15 +269,16 @@ only a higher metal joins, was run once on the chip's GDS of commit
 gates, near (1141, 712), (1120, 712), (540, 345), (188, 916) and (857, 151
 to 157) um, at cumulative ratios of 200.4 to 214.1 against 200. On the clean
 build's GDS (commit ``2a91720``, 16 minutes) it found gate shapes in four
-places:
+places. The deck reports the last two in the partition's own coordinates,
+and a run on the partition's GDS alone finds the same two and no other:
 
 ==========================  ==============================================  ==========
 place (um)                  gate and net                                    ratio
 ==========================  ==============================================  ==========
 (1447, 848 and 850)         partition: hold8325/A on its input cs_data[0]   372.4
 (1110, 708 and 710)         u_clocks.u_lock_ref_sync.meta_reg/D, pll_lock   246.3
-(857, 159 to 162)           inside the south pad ring (kit I/O cells)       202.3
-(177, 964 to 967)           inside pad_SDATA_1 (sg13g2_IOPadIn)             200.2
+(857, 159 to 162)           partition: an input of the probability table    202.3
+(177, 964 to 967)           partition: channel2_port115/A                   200.2
 ==========================  ==============================================  ==========
 
 The first two have no diode below the metal that makes the ratio: Metal3

@@ -97,7 +97,7 @@ not count a diode that only a higher metal joins, found two gates well over
 the limit of 200 on the clean build's GDS. A delay cell inside the partition
 on its input cs_data[0] reaches 372 (Metal3), since that input's diode sits
 on the chip's side of the pin, and the REFCLK synchronizer of pll_lock
-reaches 246. Two more, at 200.2 and 202.3, are inside the kit's I/O cells.
+reaches 246. Two more inside the partition read 200.2 and 202.3.
 The kit's own deck passes in sign-off (`runs/ludlow/backend.rst`). A diode
 beside the first gate of each partition input and beside that synchronizer's
 D pin is the next step.
