@@ -287,6 +287,13 @@ sits on the chip's side of the pin, and Metal3 carries 198 of the 246 on
 pll_lock, which comes from the PLL in the southwest corner. They are open
 (README). The kit's own deck passes in sign-off.
 
+A one-off ECO on the clean build's partition put a diode beside every gate
+on its input nets (287 diodes, routed again with no violation) and the chip
+was streamed again with that partition. The stricter deck then read 429 at
+another input gate of the partition and 246 on pll_lock, so a diode beside
+the gate does not help where the charge comes from the chip's Metal3 wire
+and the diode joins above it. Nothing of that run was kept.
+
 The IR-drop estimate also shows how the grid is fed. The core ring meets the
 pad ring's supply buses only through TopMetal2 straps on the west and east
 sides, so the north and south supply pads feed the core along the buses and

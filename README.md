@@ -99,8 +99,9 @@ on its input cs_data[0] reaches 372 (Metal3), since that input's diode sits
 on the chip's side of the pin, and the REFCLK synchronizer of pll_lock
 reaches 246. Two more inside the partition read 200.2 and 202.3.
 The kit's own deck passes in sign-off (`runs/ludlow/backend.rst`). A diode
-beside the first gate of each partition input and beside that synchronizer's
-D pin is the next step.
+beside each gate on the partition's inputs, tried once, moved the worst gate
+rather than clearing it (429), so the next step is a diode that joins below
+Metal3 on each net that crosses the partition's edge or leaves the PLL.
 
 ## Tools
 
