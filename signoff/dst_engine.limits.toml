@@ -22,3 +22,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.33]
+
+# outline at RTL freeze, 1,000 x 1,060 um
+[[goal]]
+figure = "die_area_um2"
+max = 1060000

@@ -68,11 +68,13 @@ input_ns = [0.0, 40.0]
 against = "pin"
 
 [[timing.port]]
-# valid 40 ns after SCLK falls, captured on the next rising edge
+# valid 40 ns after SCLK falls, captured on the next rising edge, into the
+# host's input and a short trace (8 pF); the kit's three-state pads are
+# characterised to 10 pF in all, their own pin included
 name = ["MISO"]
 modes = ["func"]
 output_ns = [0.0, 10.0]
-load_ff = 10000.0
+load_ff = 8000.0
 against = "pin"
 
 [[timing.port]]
@@ -82,6 +84,11 @@ modes = ["func"]
 output_ns = [5.0, -5.0]
 load_ff = 10000.0
 against = "pin"
+
+[[timing.port]]
+name = ["MISO"]
+modes = ["shift"]
+load_ff = 8000.0
 
 [[timing.port]]
 # scan tester at 20 MHz
@@ -105,3 +112,8 @@ max = 4.25
 [[goal]]
 figure = "bench_decode_cycles"
 min = 40000
+
+# outline at RTL freeze, the core box sized to 52% over the L
+[[goal]]
+figure = "die_area_um2"
+max = 8658648
