@@ -103,7 +103,7 @@ $(ENGINE_BUILD)/2_2_pdn.odb: $(ENGINE_BUILD)/stamps/pdn
 $(ENGINE_BUILD)/stamps/global_place: $(ENGINE_BUILD)/2_2_pdn.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros bank_macro table_macro place_density \
 		global_place_args sdc_func \
-		-- $(ENGINE_BUILD)/2_2_pdn.odb flow/dst_engine/global_place.tcl flow/dst_engine/pins.tcl \
+		-- $(ENGINE_BUILD)/2_2_pdn.odb flow/dst_engine/global_place.tcl flow/dst_engine/pins.tcl flow/dst_engine/edge_diodes.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl $(ENGINE_SDC)
 
 $(ENGINE_BUILD)/3_1_global_place.odb: $(ENGINE_BUILD)/stamps/global_place
@@ -162,7 +162,7 @@ $(ENGINE_BUILD)/stamps/route: $(ENGINE_BUILD)/4_clock_slew.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func route_adjustments route_critical_nets antenna_diode \
 		antenna_route_rounds route_threads route_iterations route_slack_limit setup_margin hold_margin route_hold_margin \
 		clock_slew_limit hold_delay_cells \
-		-- $(ENGINE_BUILD)/4_clock_slew.odb flow/dst_engine/route.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl \
+		-- $(ENGINE_BUILD)/4_clock_slew.odb flow/dst_engine/route.tcl flow/dst_engine/edge_diodes.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl flow/common/reports.tcl flow/common/checks.tcl $(ENGINE_SDC)
 
 $(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/stamps/route
@@ -185,7 +185,7 @@ $(ENGINE_BUILD)/stamps/eco: $(ENGINE_BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func eco_hold_margin eco_slew_margin eco_cap_margin hold_delay_cells antenna_diode antenna_route_rounds \
 		fill_cells route_threads route_iterations \
 		-- $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/5_route_slow.spef $(ENGINE_BUILD)/5_route_fast.spef \
-		flow/dst_engine/eco.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl flow/common/sizing.tcl \
+		flow/dst_engine/eco.tcl flow/dst_engine/edge_diodes.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl flow/common/sizing.tcl \
 		flow/common/platform.tcl flow/common/corners.tcl flow/common/checks.tcl $(ENGINE_SDC)
 
 # The second pass sizes up the drivers that the first one's new wires put

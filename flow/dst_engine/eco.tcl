@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/routed.tcl
 source flow/common/sizing.tcl
 source flow/dst_engine/summary.tcl
+source flow/dst_engine/edge_diodes.tcl
 set_thread_count $route_threads
 
 # Take the pass's repair, its input stage, the stage whose extracted wires it
@@ -53,6 +54,7 @@ append repair {
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use $hold_delay_cells
+    puts "eco: [guard_inputs] diodes added at the input pins"
 }
 lassign [eco_round $repair $build_dir/reports/$output] rerouted violations antenna_rounds antenna_count
 

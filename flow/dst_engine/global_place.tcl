@@ -3,6 +3,7 @@
 source $::env(LEVEL_CONFIG)
 source flow/common/platform.tcl
 source flow/common/corners.tcl
+source flow/dst_engine/edge_diodes.tcl
 set_thread_count 4
 
 read_db $build_dir/2_2_pdn.odb
@@ -238,6 +239,7 @@ foreach pair $channels group $members {
 global_placement -skip_io -density $place_density
 source flow/dst_engine/pins.tcl
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 3 -min_distance_in_tracks -corner_avoidance 20
+puts "global place: [place_input_diodes] diodes at the input pins"
 global_placement -density $place_density {*}$global_place_args
 
 # Leave the ports to legalization
