@@ -240,6 +240,7 @@ set ::shift_balance_resets {clk_spi}
 # in shift until they are within the limit of the mean, in ns
 set ::shift_early_registers {u_clocks.u_mux.u_pll_sync.*_reg/CLK u_clocks.u_mux.ref_enable_reg/CLK}
 set ::shift_early_limit 1.0
+set ::shift_early_buffer sg13g2_buf_2
 
 # Timing repair after the trees, in ns
 set ::setup_margin 0.05

@@ -103,7 +103,7 @@ $(CHIP_BUILD)/stamps/cts: $(CHIP_BUILD)/3_scan.odb FORCE
 	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift cts_root_buffer cts_buffers cts_cluster_size \
 		cts_cluster_diameter cts_buffer_distance setup_margin hold_margin hold_delay_cells partition_instance \
 		refclk_pad shift_balance_heads shift_balance_cells shift_balance_tolerance shift_balance_steps shift_balance_resets \
-		port_clock_gates port_clock_registers port_clock_tolerance shift_early_registers shift_early_limit \
+		port_clock_gates port_clock_registers port_clock_tolerance shift_early_registers shift_early_limit shift_early_buffer \
 		-- $(CHIP_BUILD)/3_scan.odb flow/ludlow/cts.tcl flow/ludlow/shift_hold.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl \
 		$(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 

@@ -52,7 +52,7 @@ proc domain_means {} {
 # Put a delay cell between a driver pin and some of its loads, beside the driver
 set block [ord::get_db_block]
 set delay_count 0
-proc delay_loads {driver loads cell type} {
+proc delay_loads {driver loads cell type {beside ""}} {
     set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] "shift_balance_delay$::delay_count"]
     set delayed [odb::dbNet_create $::block "shift_balance_net$::delay_count"]
     $delayed setSigType $type
@@ -62,7 +62,10 @@ proc delay_loads {driver loads cell type} {
         $iterm connect $delayed
     }
     [$delay findITerm X] connect $delayed
-    set box [[$driver getInst] getBBox]
+    if {$beside eq ""} {
+        set beside [$driver getInst]
+    }
+    set box [$beside getBBox]
     $delay setLocation [$box xMax] [$box yMin]
     $delay setPlacementStatus PLACED
     incr ::delay_count
@@ -131,6 +134,14 @@ foreach name [concat {*}[lmap pattern $::shift_early_registers {dict keys $laten
         }
         set driver [delay_loads $driver [list $sink] [lindex $::shift_balance_cells 1] CLOCK]
         estimate_parasitics -placement
+    }
+
+    # Drive the clock pin from a buffer beside the register
+    # A delay cell's slow edge, carried to the register, took its clock pin to
+    # 147 ps of the 150 ps limit at the typical corner.
+    if {[string match "shift_balance_delay*" [[$driver getInst] getName]]} {
+        delay_loads $driver [list $sink] $::shift_early_buffer CLOCK [$sink getInst]
+        puts "shift hold: $name clocked through $::shift_early_buffer"
     }
 }
 
