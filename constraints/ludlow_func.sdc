@@ -78,6 +78,10 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# MISO's three-state pad is characterized to 10 pF with its own pin, so the
+# interface gives it the host's input and a short trace
+set_load 8.0 [get_ports MISO]
+
 # Stream port, against REFCLK at the pins
 set stream_inputs [get_ports {SDATA[*] SVALID SFRAME}]
 set_input_delay -clock clk_ref -max 16.0 $stream_inputs
@@ -95,13 +99,16 @@ set_output_delay -clock clk_spi -max 10.0 [get_ports MISO]
 set_output_delay -clock clk_spi -min 0.0 [get_ports MISO]
 
 # CS_N enables MISO's driver a whole byte before the host reads MISO, since
-# the first byte of every transfer is the command.
+# the first byte of every transfer is the command. The testbench asserts that
+# the host never reads MISO sooner (testbench guide, timing exceptions).
 set_multicycle_path 2 -setup -from [get_ports CS_N] -to [get_ports MISO]
 set_multicycle_path 1 -hold -from [get_ports CS_N] -to [get_ports MISO]
 
 # DSD lines within 5 ns of DSDCLK at the pins
 # DSD and DSDCLK leave the serializer on the same core edge, at which DSDCLK
-# falls. The lines are compared with that falling edge, not the next one.
+# falls. The lines are compared with that falling edge, not the next one. The
+# testbench asserts that DSD changes only with DSDCLK's fall (testbench guide,
+# timing exceptions).
 set dsd_outputs [get_ports {DSD[*]}]
 set_output_delay -clock clk_dsd -clock_fall -max -5.0 $dsd_outputs
 set_output_delay -clock clk_dsd -clock_fall -min 5.0 $dsd_outputs

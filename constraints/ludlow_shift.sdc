@@ -42,6 +42,10 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# MISO's three-state pad is characterized to 10 pF with its own pin, so the
+# interface gives it the host's input and a short trace
+set_load 8.0 [get_ports MISO]
+
 # Port budgets, against the scan clock at the pins
 set scan_inputs [all_inputs -no_clocks]
 set_input_delay -clock clk_scan -max 20.0 $scan_inputs

@@ -2,8 +2,10 @@ Ludlow-DST interface
 ====================
 
 This document specifies what you see at the pins of Ludlow-DST, its SPI
-registers, and the ports of the ``dst_engine`` partition. Every output is
-specified into 10 pF.
+registers, and the ports of the ``dst_engine`` partition. Every output but
+MISO is specified into 10 pF. MISO is specified into 8 pF, the host's input and
+a short trace, because the kit's three-state pads are characterized to 10 pF in
+all, their own pin included.
 
 Pins
 ----
@@ -46,7 +48,8 @@ SPI
 ---
 
 The target uses SPI mode 0 (CPOL = 0, CPHA = 0). MOSI is sampled on the rising
-edge of SCLK, and MISO changes on the falling edge and is valid 40 ns after it.
+edge of SCLK, and MISO changes on the falling edge and is valid 40 ns after it
+into 8 pF.
 Bytes go most significant bit first. A transfer starts when CS_N falls and ends
 when it rises. The first byte is the command: bit 7 is 1 for a read and 0 for a
 write, and bits 6 to 0 are the register address.

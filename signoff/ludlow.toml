@@ -79,7 +79,7 @@ load_ff = 10000.0
 # The output pads' own limits lie below the 10 pF board load
 [[timing.macro_pin]]
 name = ["pad_SREADY/pad", "pad_MISO/pad", "pad_IRQ/pad", "pad_LOCK/pad", "pad_DSD_*/pad", "pad_DSDCLK/pad"]
-reason = "each output pad drives the 10 pF board load that the interface specifies, within its tables' range"
+reason = "each output pad drives the board load that the interface specifies (8 pF on MISO, 10 pF on the others), within its tables' range"
 
 # Crossings
 [[crossing]]
