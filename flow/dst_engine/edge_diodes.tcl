@@ -1,5 +1,27 @@
 # dst_engine input diodes
 
+# List the input pins to guard, all but the clocks' sources
+proc guarded_inputs {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set bterms {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+            && [$bterm getName] ni $clock_ports} {
+            lappend bterms $bterm
+        }
+    }
+    if {[llength $clock_ports] == 0} {
+        error "edge diodes: no clock source among the ports, so the constraints are not read"
+    }
+    return $bterms
+}
+
 # Put a diode at each input pin that has none on its net
 # The chip's wires reach these pins on Metal3, and the partition's abstract
 # carries no antenna values, so the chip's router cannot see the gates that
@@ -11,11 +33,8 @@ proc guard_inputs {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode]
     set added 0
-    foreach bterm [$block getBTerms] {
+    foreach bterm [guarded_inputs] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
         set guarded 0
         foreach iterm [$net getITerms] {
             if {[[$iterm getInst] getMaster] eq $master} {
@@ -57,11 +76,8 @@ proc place_input_diodes {} {
     set width [$master getWidth]
     set taken [dict create]
     set placed 0
-    foreach bterm [$block getBTerms] {
+    foreach bterm [guarded_inputs] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
         set pin_box [$bterm getBBox]
         set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
