@@ -230,5 +230,35 @@ ci-chip: chip-check chip-check-fault
 
 ci: ci-chip
 
+# Routed layers
+# These read the databases as they stand, so that a check never starts a flow
+# stage. CHECK_DIR takes the fault runs' logs and scratch databases.
+CHECK_DIR ?= $(CHIP_BUILD)/checks
+ROUTED_LAYERS_RUN = $(OPENROAD_RUN) -python flow/check/routed_layers.py
+OPENROAD_BANNER := grep -v -E "^(OpenROAD [0-9]|Features included|This program is licensed|Components of this program)"
+
+.PHONY: routed-layers routed-layers-fault
+
+# Highest layer of the signal and clock wires in both levels' final databases
+routed-layers:
+	@set -o pipefail; $(ROUTED_LAYERS_RUN) --level ludlow $(CHIP_BUILD)/6_eco.odb \
+		--level dst_engine $(ENGINE_BUILD)/6_eco.odb 2>&1 | $(OPENROAD_BANNER)
+
+# The check must fail on a copy of the partition with a signal wire on TopMetal1
+routed-layers-fault:
+	@mkdir -p $(CHECK_DIR)
+	@set -o pipefail; $(OPENROAD_RUN) -python tests/faults/topmetal_wire.py $(ENGINE_BUILD)/6_eco.odb \
+		$(CHECK_DIR)/topmetal_wire.odb --net fault_topmetal_wire --layer TopMetal1 2>&1 | $(OPENROAD_BANNER)
+	@if $(ROUTED_LAYERS_RUN) --level dst_engine $(CHECK_DIR)/topmetal_wire.odb \
+			> $(CHECK_DIR)/routed_layers_fault.log 2>&1; then \
+		echo "routed-layers-fault: FAIL, the check passed with a signal wire on TopMetal1"; exit 1; \
+	elif grep -q "signal net fault_topmetal_wire reaches TopMetal1" $(CHECK_DIR)/routed_layers_fault.log; then \
+		grep "FAIL" $(CHECK_DIR)/routed_layers_fault.log; \
+		echo "routed-layers-fault: PASS, the check caught the wire on TopMetal1"; \
+	else \
+		tail -n 20 $(CHECK_DIR)/routed_layers_fault.log; \
+		echo "routed-layers-fault: FAIL, the check failed for another reason"; exit 1; \
+	fi
+
 clean::
 	rm -rf $(CHIP_BUILD)
