@@ -501,22 +501,45 @@ Pads
 ----
 
 The die has 56 pads in a 64-lead QFN, 16 leads a side: 28 signal pads, 8 VDD,
-8 VSS, 4 VDDIO, 4 VSSIO, 2 AVDD and 2 AVSS.
+8 VSS, 4 VDDIO, 4 VSSIO, 2 AVDD and 2 AVSS. Leads are numbered
+counter-clockwise seen from the top, lead 1 at the top of the west side. Each
+pad is bonded to the nearest free lead of its side, in order, and the eight
+leads left over are not connected (NC). The pad list of the Pads and bonding
+document gives every pad's place and lead.
 
-=====  =====  ========================================  ===============================
-Side   Pads   Signals                                   Supplies
-=====  =====  ========================================  ===============================
-west   16     SDATA[7:0], SVALID, SFRAME, SREADY        2 VDD, 1 VSS, 1 VDDIO, 1 VSSIO
-north  13     SCLK, CS_N, MOSI, MISO, IRQ, LOCK         2 VDD, 3 VSS, 1 VDDIO, 1 VSSIO
-east   13     DSD[5:0], DSDCLK                          2 VDD, 2 VSS, 1 VDDIO, 1 VSSIO
-south  14     REFCLK, RST_N, TEST_MODE, SCAN_EN         2 VDD, 2 VSS, 1 VDDIO, 1 VSSIO,
-                                                        2 AVDD, 2 AVSS
-=====  =====  ========================================  ===============================
+The table gives the pads of each side in lead order. A bus is written in that
+order too, so SDATA[7] is the sixth pad from the top of the west side.
 
-Inputs use sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, MISO
-sg13g2_IOPadTriOut16mA (high impedance while CS_N is high), and the analog
-supplies sg13g2_IOPadAnalog. REFCLK's pad sits beside the PLL on the south
-edge, so that the PLL's reference pin sees a transition under 0.4 ns.
+=====  ========  ====  ============================================================
+Side   Leads     Pads  Pads in lead order
+=====  ========  ====  ============================================================
+west   1 to 16   16    VDD, VDDIO, SREADY, SFRAME, SVALID, SDATA[7:0], VSSIO, VSS,
+                       VDD
+south  17 to 32  14    AVDD, AVSS, AVDD, AVSS, REFCLK, RST_N, TEST_MODE, SCAN_EN,
+                       VDD, VSS, VDDIO, VSSIO, VDD, VSS
+east   33 to 48  13    VSSIO, DSD[0], DSD[1], DSD[2], DSDCLK, DSD[3], DSD[4],
+                       DSD[5], VDDIO, VDD, VSS, VDD, VSS
+north  49 to 64  13    VSS, VDDIO, LOCK, IRQ, MISO, MOSI, CS_N, SCLK, VSSIO,
+                       VDD, VSS, VSS, VDD
+=====  ========  ====  ============================================================
+
+======================  ===================================================  =====
+Cell                    Pads                                                 Count
+======================  ===================================================  =====
+sg13g2_IOPadIn          SDATA[7:0], SVALID, SFRAME, SCLK, CS_N, MOSI,        17
+                        REFCLK, RST_N, TEST_MODE, SCAN_EN
+sg13g2_IOPadOut16mA     SREADY, DSD[5:0], DSDCLK, IRQ, LOCK                  10
+sg13g2_IOPadTriOut16mA  MISO                                                 1
+sg13g2_IOPadVdd         VDD                                                  8
+sg13g2_IOPadVss         VSS                                                  8
+sg13g2_IOPadIOVdd       VDDIO                                                4
+sg13g2_IOPadIOVss       VSSIO                                                4
+sg13g2_IOPadAnalog      AVDD, AVSS                                           4
+======================  ===================================================  =====
+
+MISO's three-state pad is at high impedance while CS_N is high. REFCLK's pad
+sits beside the PLL on the south edge, so that the PLL's reference pin sees a
+transition under 0.4 ns.
 
 Floorplan
 ---------

@@ -230,14 +230,43 @@ ci-chip: chip-check chip-check-fault
 
 ci: ci-chip
 
-# Routed layers
+# Pad list, QFN bonding and routed layers
 # These read the databases as they stand, so that a check never starts a flow
 # stage. CHECK_DIR takes the fault runs' logs and scratch databases.
+PAD_LIST := doc/pad_list.inc
 CHECK_DIR ?= $(CHIP_BUILD)/checks
+PAD_LIST_RUN = $(OPENROAD_RUN) -python flow/check/pad_list.py
 ROUTED_LAYERS_RUN = $(OPENROAD_RUN) -python flow/check/routed_layers.py
 OPENROAD_BANNER := grep -v -E "^(OpenROAD [0-9]|Features included|This program is licensed|Components of this program)"
 
-.PHONY: routed-layers routed-layers-fault
+.PHONY: pad-list pad-list-check pad-list-fault routed-layers routed-layers-fault
+
+# Regenerate the pad list; BUILD_COMMIT names the commit that built the database
+pad-list:
+	@test -n "$(BUILD_COMMIT)" || { echo "pad-list: set BUILD_COMMIT to the commit that built $(CHIP_BUILD)"; exit 1; }
+	@set -o pipefail; $(PAD_LIST_RUN) $(CHIP_BUILD)/6_eco.odb --commit $(BUILD_COMMIT) --out $(PAD_LIST) 2>&1 \
+		| $(OPENROAD_BANNER)
+
+# Compare the chip database with the pad list and the specification's Pads section
+pad-list-check:
+	@set -o pipefail; $(PAD_LIST_RUN) $(CHIP_BUILD)/6_eco.odb --check $(PAD_LIST) --spec doc/specification.rst 2>&1 \
+		| $(OPENROAD_BANNER)
+
+# The check must fail on a copy of the database with pad_SCLK 10 um east
+pad-list-fault:
+	@mkdir -p $(CHECK_DIR)
+	@set -o pipefail; $(OPENROAD_RUN) -python tests/faults/move_pad.py $(CHIP_BUILD)/6_eco.odb \
+		$(CHECK_DIR)/pad_moved.odb --pad pad_SCLK --dx 10 2>&1 | $(OPENROAD_BANNER)
+	@if $(PAD_LIST_RUN) $(CHECK_DIR)/pad_moved.odb --check $(PAD_LIST) --spec doc/specification.rst \
+			> $(CHECK_DIR)/pad_list_fault.log 2>&1; then \
+		echo "pad-list-fault: FAIL, the check passed with pad_SCLK moved"; exit 1; \
+	elif grep -q "pad pad_SCLK moved" $(CHECK_DIR)/pad_list_fault.log; then \
+		grep "FAIL" $(CHECK_DIR)/pad_list_fault.log; \
+		echo "pad-list-fault: PASS, the check caught the moved pad"; \
+	else \
+		tail -n 20 $(CHECK_DIR)/pad_list_fault.log; \
+		echo "pad-list-fault: FAIL, the check failed for another reason"; exit 1; \
+	fi
 
 # Highest layer of the signal and clock wires in both levels' final databases
 routed-layers:
