@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Static IR-drop estimate of the chip's core grid
+# Static IR-drop estimate of the chip's core grid and analog supply
 
 set -u
 here="$(cd "$(dirname "$0")" && pwd)"
@@ -22,6 +22,12 @@ limit_percent=2.0
 partition_drop_percent=0.037
 partition_signoff_mw=31.2
 
+# The analog path from the pads to the PLL is the chip's alone, so it
+# takes the whole 3% at the PLL data sheet's current
+analog_limit_percent=3.0
+pll_current_ma=5.0
+supply=1.2
+
 fail() {
     echo "IR DROP ESTIMATE FAIL: $1"
     exit 1
@@ -34,11 +40,12 @@ case "$mode" in
 esac
 
 # Solve the grid for one partition power
-# Arguments: run name, partition power in mW. Returns 1 with the reason in
-# $reason when the run fails, and sets $verdict otherwise.
+# Arguments: run name, partition power in mW, nets to solve. Returns 1 with
+# the reason in $reason when the run fails, and sets $verdict otherwise.
 solve() {
     local name=$1
     local partition_mw=$2
+    local nets=$3
     work="$work_root/$name"
     reason=""
     rm -rf "$work"
@@ -51,9 +58,9 @@ solve() {
         fi
     done
 
-    echo "ir: $name: $(openroad -version 2>/dev/null | head -n 1) on $IR_CHIP_ODB"
+    echo "ir: $name: $(openroad -version 2>/dev/null | head -n 1) on $IR_CHIP_ODB, nets $nets"
     local start=$SECONDS
-    (cd "$root" && IR_OUT="$work" IR_ACTIVITY="$activity" IR_PARTITION_MW="$partition_mw" \
+    (cd "$root" && IR_OUT="$work" IR_ACTIVITY="$activity" IR_PARTITION_MW="$partition_mw" IR_NETS="$nets" \
         timeout "$limit" openroad -no_init -exit "$here/ir_drop.tcl") > "$work/openroad.log" 2>&1
     local status=$?
     grep '^ir: \|IR report\|Net  \|Total power\|Supply voltage\|Worstcase\|Average IR\|Percentage' "$work/openroad.log"
@@ -73,10 +80,12 @@ solve() {
         grep '^\[WARNING PSM' "$work/openroad.log" | sort | uniq -c | sort -rn | head -n 5
     fi
 
-    if ! verdict="$(python3 "$here/ir_summary.py" --work "$work" --supply 1.2 --limit-percent "$limit_percent" \
+    if ! verdict="$(python3 "$here/ir_summary.py" --work "$work" --nets "$nets" --supply "$supply" \
+        --limit-percent "$limit_percent" \
         --partition "$(grep -m 1 '^ir: partition' "$work/openroad.log" | awk '{print $3}')" \
         --partition-mw "$partition_mw" --partition-drop-percent "$partition_drop_percent" \
-        --partition-signoff-mw "$partition_signoff_mw" --expected-mw "$expected_mw")"; then
+        --partition-signoff-mw "$partition_signoff_mw" --expected-mw "$expected_mw" \
+        --analog-limit-percent "$analog_limit_percent" --pll u_pll --pll-mw "$pll_mw")"; then
         echo "$verdict"
         reason="$(echo "$verdict" | tail -n 1 | sed 's/^ir: //')"
         return 1
@@ -86,6 +95,19 @@ solve() {
     return 0
 }
 
+# Run one bad input and pass only on the failure expected of it
+# Arguments: run name, partition power in mW, nets, expected reason, what
+# the input is
+expect_failure() {
+    if solve "$1" "$2" "$3"; then
+        fail "$1: the check passes with $5"
+    fi
+    case "$reason" in
+        *"$4"*) echo "ir: fault caught: $reason" ;;
+        *) fail "$1: $reason" ;;
+    esac
+}
+
 # Take the partition's power from the power estimate
 [ -s "$power_summary" ] || fail "$power_summary is missing or empty; run power.sh first"
 partition_mw="$(awk '$1 == "partition_mw" {print $2}' "$power_summary")"
@@ -93,21 +115,30 @@ core_mw="$(awk '$1 == "total_mw" {total = $2} $1 == "pll_mw" {pll = $2} END {if 
     "$power_summary")"
 [ -n "$partition_mw" ] && [ -n "$core_mw" ] || fail "no partition or total power in $power_summary"
 
-# A bad input: the partition drawing four times its power must break the limit
+typical_pll_mw="$(awk -v current="$pll_current_ma" -v supply="$supply" 'BEGIN {printf "%.3f", current * supply}')"
+pll_mw="$typical_pll_mw"
+
+# Bad inputs: the partition at four times its power, the PLL at a thousand
+# times its current (its Liberty's leakage taken in uW), and the AVDD path
+# with its sources removed
 if [ "$mode" = --fault ]; then
     heavy="$(awk -v power="$partition_mw" 'BEGIN {printf "%.3f", power * 4}')"
     expected_mw="$(awk -v core="$core_mw" -v power="$partition_mw" 'BEGIN {printf "%.3f", core + 3 * power}')"
-    if solve fault_heavy "$heavy"; then
-        fail "the grid holds the limit with the partition at $heavy mW"
-    fi
-    case "$reason" in
-        *"above the limit"*) echo "ir: fault caught: $reason" ;;
-        *) fail "fault run: $reason" ;;
-    esac
-    echo "IR DROP ESTIMATE PASS: the partition at four times its power breaks the limit"
+    expect_failure fault_heavy "$heavy" "VDD VSS" "above the limit" "the partition at $heavy mW"
+    expected_mw="$core_mw"
+
+    pll_mw="$(awk -v power="$pll_mw" 'BEGIN {printf "%.3f", power * 1000}')"
+    IR_PLL_MW="$pll_mw" expect_failure fault_pll "$partition_mw" "AVDD AVSS" "above the limit" \
+        "the PLL at $pll_mw mW"
+    pll_mw="$typical_pll_mw"
+
+    IR_SKIP_PADS="pad_avdd_0 pad_avdd_1" expect_failure fault_unfed "$partition_mw" "AVDD" \
+        "has 0 sg13g2_IOPadAnalog pads" "no source on AVDD"
+    echo "IR DROP ESTIMATE PASS: the partition at four times its power and the PLL at a thousand times its" \
+        "current break the limit, and AVDD without sources can't be solved"
     exit 0
 fi
 
 expected_mw="$core_mw"
-solve run "$partition_mw" || fail "$reason"
+solve run "$partition_mw" "VDD VSS AVDD AVSS" || fail "$reason"
 echo "IR DROP ESTIMATE PASS: $verdict"

@@ -1,4 +1,4 @@
-# Static IR drop of the chip's core grid at the workload's power
+# Static IR drop of the chip's supplies at the workload's power
 
 source flow/ludlow/config.tcl
 source flow/common/platform.tcl
@@ -26,24 +26,51 @@ puts [format "ir: partition %s draws %.3f mW at its supply pins" $::partition_in
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Find the PLL's supply nets
+set pll [$block findInst $::pll_instance]
+if {$pll eq "NULL"} {
+    error "no instance $::pll_instance in the database"
+}
+foreach pin {AVDD AVSS} {
+    set iterm [$pll findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$::pll_instance/$pin is not connected"
+    }
+    set analog_net($pin) [[$iterm getNet] getName]
+    puts "ir: analog $pin is net $analog_net($pin)"
+}
+
+# Override the PLL's current only when asked
+# Without it PSM takes the PLL's power from its Liberty, where the supply
+# current is entered as leakage on AVDD.
+if {[info exists ::env(IR_PLL_MW)] && $::env(IR_PLL_MW) ne ""} {
+    set_pdnsim_inst_power -inst $::pll_instance -power [expr {$::env(IR_PLL_MW) * 1e-3}]
+    puts [format "ir: %s set to draw %.3f mW" $::pll_instance $::env(IR_PLL_MW)]
+}
+
 # Find where each supply pad feeds its net
 # Every cell of the pad ring carries the supply buses in its vdd and vss pins,
 # which PSM takes as wires, and the core ring reaches the buses through
 # TopMetal2 straps on the west and east sides only. PSM places sources on
 # TopMetal2, so each supply pad's source is the middle of its largest
-# TopMetal2 pin shape of the net.
-proc pad_sources {net_name master} {
+# TopMetal2 pin shape of the net. An analog pad's pad pin has TopMetal2
+# only at its outer edge, by the bond pad. PSM joins all shapes of a pin in
+# one terminal, so the current reaches the pin's inner Metal3 shape, where
+# the stack to the PLL starts, without passing through the pad's own metal.
+proc pad_sources {net_name master skip} {
     set block [ord::get_db_block]
     set sources {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} {
+        if {[[$inst getMaster] getName] ne $master || [$inst getName] in $skip} {
             continue
         }
         set best {}
+        set on_net 0
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
                 continue
             }
+            set on_net 1
             foreach mpin [[$iterm getMTerm] getMPins] {
                 foreach box [$mpin getGeometry] {
                     set layer [$box getTechLayer]
@@ -59,15 +86,15 @@ proc pad_sources {net_name master} {
                 }
             }
         }
+        if {!$on_net} {
+            continue
+        }
         if {$best eq ""} {
             error "[$inst getName] has no TopMetal2 pin on $net_name"
         }
         lassign $best area x0 y0 x1 y1
         lappend sources [list [$inst getName] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] \
             [expr {min($x1 - $x0, $y1 - $y0)}]]
-    }
-    if {[llength $sources] == 0} {
-        error "no $master pad on $net_name"
     }
     return $sources
 }
@@ -97,20 +124,38 @@ proc placed_box {inst x0 y0 x1 y1} {
 }
 
 # Solve each net, fed only at its supply pads
-array set pad_master {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
-foreach net_name {VDD VSS} {
-    set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
-    set sources [pad_sources $net_name $pad_master($net_name)]
-    set handle [open $out_dir/$net_name.vsrc w]
+# Stop unless every pad named in the specification feeds its net. PSM
+# crashes on an empty source file, and it moves a source that misses the
+# net onto the nearest node of the net without a message.
+set supplies [list \
+    VDD VDD sg13g2_IOPadVdd 8 $supply \
+    VSS VSS sg13g2_IOPadVss 8 0.0 \
+    AVDD $analog_net(AVDD) sg13g2_IOPadAnalog 2 $supply \
+    AVSS $analog_net(AVSS) sg13g2_IOPadAnalog 2 0.0]
+set skip [expr {[info exists ::env(IR_SKIP_PADS)] ? $::env(IR_SKIP_PADS) : ""}]
+foreach {label net_name master count voltage} $supplies {
+    if {$label ni $::env(IR_NETS)} {
+        continue
+    }
+    if {[$block findNet $net_name] eq "NULL"} {
+        error "no net $net_name in the database"
+    }
+    set_pdnsim_net_voltage -net $net_name -voltage $voltage
+    set sources [pad_sources $net_name $master $skip]
+    if {[llength $sources] != $count} {
+        error "$label ($net_name) has [llength $sources] $master pads with a TopMetal2 pin on it, expected $count"
+    }
+    set handle [open $out_dir/$label.vsrc w]
     foreach source $sources {
         lassign $source pad x y size
-        puts [format "ir: %s fed at %s (%.1f, %.1f) um" $net_name $pad [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts [format "ir: %s fed at %s (%.1f, %.1f) um" $label $pad [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         puts $handle [format "%.3f,%.3f,%.3f,%.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-            [expr {double($size) / $dbu}] [expr {$net_name eq "VDD" ? $supply : 0.0}]]
+            [expr {double($size) / $dbu}] $voltage]
     }
     close $handle
-    puts "ir: $net_name: [llength $sources] supply pads, solving"
-    analyze_power_grid -net $net_name -vsrc $out_dir/$net_name.vsrc -voltage_file $out_dir/$net_name.voltages.csv \
-        -error_file $out_dir/$net_name.errors
+    puts "ir: $label: net $net_name, [llength $sources] supply pads, solving"
+    analyze_power_grid -net $net_name -vsrc $out_dir/$label.vsrc -voltage_file $out_dir/$label.voltages.csv \
+        -error_file $out_dir/$label.errors
+    puts "ir: $label: solved"
 }
 puts "ir: done"
