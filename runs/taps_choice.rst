@@ -1,6 +1,9 @@
 Tap count at the first synthesis
 ================================
 
+Written at commit 7a14553 from the build of that time. Later builds differ in
+detail.
+
 The specification lets TAPS be 35 or 49 and takes whichever lands nearer the
 planned 30,000 cells for both levels. Both counts come from the flow's own
 synthesis (``make engine-synth-taps35``, ``make engine-synth-taps49`` and

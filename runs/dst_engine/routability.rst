@@ -1,6 +1,9 @@
 Partition routability at global route
 =====================================
 
+Written at commit 5c7389a from the build of that time. Later builds differ in
+detail.
+
 The banks block Metal1 to Metal4 and Metal5 runs east-west, so a net can
 pass a bank northward or southward only in the column west of the stack.
 The global router lays each edge of a net's tree inside a box around its two

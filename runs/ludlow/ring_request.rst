@@ -1,6 +1,9 @@
 Chip placement and the ring's request logic
 ===========================================
 
+Written at commit 7a14553 from the build of that time. Later builds differ in
+detail.
+
 The first chip placement (``make chip-place``, slow corner, ideal clocks)
 missed the core clock by 3.07 ns on 184 endpoints after repair_design. Every
 failing path ran from the frame ring's start queue and pointers, through 25 to
