@@ -274,6 +274,7 @@ ci: ci-engine
 # Chip
 
 -include flow/ludlow/ludlow.mk
+-include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
