@@ -305,6 +305,7 @@ own-checks: $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/3_pl
 	$(OPENROAD_RUN) -python flow/check/utilization.py --chip $(CHIP_BUILD)/6_eco.odb \
 		--partition $(ENGINE_BUILD)/6_eco.odb --fill "$(call config_value,$(CHIP_CONFIG),fill_cells)"
 	$(FLOORPLAN_CHECK) --chip-config $(CHIP_CONFIG)
+	$(MAKE) --no-print-directory routed-layers routed-layers-fault pad-list-check
 
 # ---------------------------------------------------------------------------
 
