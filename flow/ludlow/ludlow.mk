@@ -289,5 +289,16 @@ routed-layers-fault:
 		echo "routed-layers-fault: FAIL, the check failed for another reason"; exit 1; \
 	fi
 
+# PLL interface figures
+# The report reads the final database as it stands and rebuilds nothing,
+# since its figures name the commit that built it. BUILD_COMMIT gives that
+# commit, and the figures go to the PLL note's included file.
+PLL_REPORT_DIR ?= $(CHIP_BUILD)/pll_report
+
+.PHONY: pll-report
+pll-report:
+	@test -n "$(BUILD_COMMIT)" || { echo "pll-report: set BUILD_COMMIT to the commit that built $(CHIP_BUILD)"; exit 1; }
+	OPENROAD="$(OPENROAD)" PLL_REPORT_DIR=$(PLL_REPORT_DIR) tclsh flow/check/pll_report.tcl $(BUILD_COMMIT) $(CHIP_BUILD)/6_eco.odb
+
 clean::
 	rm -rf $(CHIP_BUILD)
