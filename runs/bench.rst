@@ -110,3 +110,53 @@ all 16 items, with 18.3 s of simulation for the twelve runs, and every run
 also passed from two random starts. The two new holds depend on the header
 layouts of workload's frame 2 and extreme_table's frame, so the byte counts
 must be found again if those cases are rebuilt.
+
+Timing-exception assertions
+---------------------------
+
+The chip's constraints relax paths inside one clock where the pins are used in
+a known way: CS_N to MISO in both modes, the DSD lines against the DSDCLK
+fall, and LOCK in the shift mode. The bench now asserts each of these uses,
+and the testbench's notes list them (Chip testbench, Timing exceptions and
+their assertions). The host sends every command byte without reading MISO.
+
+The bench was built with the command of the testbench's notes on the RTL of
+commit ``0b33576``, under ``/var/cache/bench_h/base``. Verilator 5.046 first
+stopped on 17 errors, one for each input pad::
+
+    %Error-ASSIGNIN: rtl/ludlow.sv:95:17: Assigning to input/const variable: 'SDATA'
+
+The kit's pad models declare their pad pins inout. The sign-off tool builds
+its pad models from the Liberty and never met this, so only the documented
+command changed. It now waives ASSIGNIN.
+
+All twelve runs ended ``BENCH PASS``, and none of the new assertions fired.
+The times are Verilator's own CPU figures, from the twelve runs one after the
+other in ``/var/cache/bench_h/base/serial`` while a chip build loaded the
+machine:
+
+==============================================  ==========
+Run                                             CPU time
+==============================================  ==========
+``+test=workload +samples=1000``                18.2 s
+``+test=lost_sframe +samples=5000``             2.8 s
+``+test=ring_full +samples=4500``               1.3 s
+``+test=reset_stream +samples=1000``            1.2 s
+``+test=reset_output +samples=1000``            0.9 s
+``+test=reset_chip +samples=1000``              0.8 s
+``+test=spi +samples=1000``                     0.8 s
+``+test=reset_decode +samples=1000``            0.5 s
+``+test=before_run +samples=1000``              0.4 s
+``+test=lock_loss +pll_unlock_ns=300000 ...``   0.2 s, 0.2 s
+``+test=decode_error +samples=500``             0.2 s
+all twelve                                      27.6 s
+==============================================  ==========
+
+The same build, four runs at a time, took 31.8 s in all, with ``workload``
+at 20.5 s. Both totals are under the 40 s allowed. They are above the 24.9 s
+of ``build/cov/bench_final``, which the sign-off tool built, and the share of
+the assertions in that difference was not measured. The sign-off bench check
+and the mutant runs were not repeated with the assertions.
+
+Each assertion was then seen to fail once on a copy with one fault, as the
+record of code coverage shows (Code coverage, Checks that fail).

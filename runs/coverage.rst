@@ -111,6 +111,35 @@ parser takes a missing bit as 0 in a unary run         before_run      fails (wa
 OUT_START stored clamped to 160                        spi             OUT_START above 160 reads 0xa0
 =====================================================  ==============  =============================================
 
+The four assertions that tie the in-clock timing exceptions to the bench
+(Chip testbench, Timing exceptions and their assertions) were each run once
+against a copy with one fault, on the RTL of commit ``0b33576``. The copy is
+built under ``/var/cache/bench_h/faults``, and each fault is switched on by a
+plusarg of its own, so the same build without one is the control:
+
+=====================================================  ==============  =============================================
+Fault                                                  Run             Result
+=====================================================  ==============  =============================================
+host reads MISO in the command byte (bench)            spi             ``miso_read_after_command``, first at 50.0 ns
+DSD[0] registered one core cycle late (RTL)            before_run      ``dsd_changes_with_dsdclk_fall``, 166.1 ns lead
+LOCK forced high in test mode (RTL)                    reset_chip      ``lock_static_in_test_mode``, at 540.5 us
+CS_N pulsed 10 ns before the test-mode strobe (bench)  reset_chip      ``miso_strobe_after_cs_n_in_shift``, 10.0 ns
+=====================================================  ==============  =============================================
+
+Each faulty run ended ``BENCH FAIL``, and the same build passed ``spi``,
+``before_run`` and ``reset_chip`` without a fault. The first lines of two of
+them show the assertions' messages::
+
+    [3.799 us] ERROR SPI: miso_read_after_command, MISO read at the SCLK edge 50.0 ns after CS_N fell
+    [385.638 us] ERROR dsd: dsd_changes_with_dsdclk_fall, sample 0 led the first DSDCLK rise by other than half a period (166.1 ns)
+
+The late line failed every DSDCLK period after its first edge, in
+``before_run`` and in ``workload`` alike. The same fault passed
+``decode_error``, which was not examined further. With LOCK forced, the
+assertion fired at 540.5 us, as soon as RST_N rose in test mode, and the
+older pin check only at its strobe 5 us later. The CS_N pulse was caught by
+the new assertion alone, because MISO floats again within the 10 ns.
+
 What stays uncovered
 --------------------
 
@@ -143,3 +172,10 @@ chip's run (``build/cov/mut_chip``, 361 s) caught 29 of 30 and 18 of 20, with
 the three survivors that the testbench's notes explain. The partition's run
 (``build/cov/mut_engine``, 359 s) caught 26 of 30 and 18 of 20, with the same
 six survivors as before.
+
+The mutant of the clock select's PLL-side clock in test mode stays a
+survivor. The copy in ``/var/cache/bench_h/faults`` with that test clock mux
+left on the PLL output (``+mutant_pll_side``) passed ``reset_chip``, the only
+run that raises TEST_MODE. No pin shows that clock in the RTL, as the
+testbench's notes explain, and no scan pattern has been simulated on the
+stitched netlist.

@@ -66,6 +66,14 @@ module dsd_checker (
   // test mode, so a test-mode phase clears their bits.
   logic [5:0] idle_mask;
 
+  // Timing of the lines against DSDCLK, judged once reset has acted and
+  // outside test mode
+  bit timing_check;
+  realtime started_at;
+  realtime last_fall;
+  realtime loose_change;
+  int timing_errors;
+
   initial begin
     expected_count = 0;
     period_ns = 0.0;
@@ -93,10 +101,20 @@ module dsd_checker (
     idle_since = -1.0;
     idle_reported = 1'b0;
     idle_mask = 6'h3f;
+    timing_check = 1'b0;
+    started_at = -1.0;
+    last_fall = -1.0e9;
+    loose_change = -1.0e9;
+    timing_errors = 0;
   end
 
   function automatic real dsd_period();
     return 8.0 * period_ns;
+  endfunction
+
+  // Half a core cycle, DSDCLK being the core clock divided by 32
+  function automatic real core_margin();
+    return dsd_period() / 64.0;
   endfunction
 
   // Silence on all six lines for output sample s
@@ -330,6 +348,7 @@ module dsd_checker (
         $display("[%0.3f us] ERROR dsd: DSDCLK started while output must not run", now / 1000.0);
       end
       $display("[%0.3f us] dsd: DSDCLK started", now / 1000.0);
+      started_at = now;
       played = 0;
       starts++;
       low_valid = 1'b0;
@@ -346,6 +365,58 @@ module dsd_checker (
     low_valid = 1'b0;
     if (!final_edge)
       take_sample(dsd);
+  end
+
+  // The DSD outputs are timed with a zero-cycle multicycle path against the
+  // DSDCLK fall that leaves the serializer on the same core edge. That holds
+  // only while the lines change in the core cycle in which DSDCLK falls.
+  // Sample 0 of a start is the one exception: the lines take it at the core
+  // edge where a fall would come, half a period ahead of the first rise.
+  task automatic hold_to_fall(input bit ok, input string what, input real gap_ns);
+    dsd_changes_with_dsdclk_fall: assert (ok)
+      else begin
+        timing_errors++;
+        errors++;
+        if (timing_errors <= 10)
+          $display("[%0.3f us] ERROR dsd: dsd_changes_with_dsdclk_fall, %s (%0.1f ns)", $realtime / 1000.0,
+                   what, gap_ns);
+      end
+  endtask
+
+  initial forever begin
+    @(negedge dsdclk);
+    last_fall = $realtime;
+  end
+
+  // Check a step after the change, once a fall in the same time step is seen
+  initial forever begin
+    realtime changed;
+    @(dsd);
+    changed = $realtime;
+    #0.001;
+    if (timing_check && changed - last_fall >= core_margin()) begin
+      loose_change = changed;
+      hold_to_fall(dsdclk !== 1'b1, "a line changed with DSDCLK high, after its fall", changed - last_fall);
+    end
+  end
+
+  // Every rising edge finds the lines as the last fall left them
+  initial forever begin
+    realtime rise;
+    realtime lead;
+    @(posedge dsdclk);
+    rise = $realtime;
+    #0.002;
+    if (timing_check) begin
+      lead = rise - loose_change;
+      if (started_at == rise)
+        hold_to_fall(lead >= dsd_period() || (lead - dsd_period() / 2.0 < core_margin()
+                                              && lead - dsd_period() / 2.0 > -core_margin()),
+                     "sample 0 led the first DSDCLK rise by other than half a period", lead);
+      else
+        hold_to_fall(loose_change <= last_fall, "a line changed after the DSDCLK fall before a rise",
+                     loose_change - last_fall);
+    end
   end
 
   // A stopped DSDCLK is low, with every line low. Sample 0 may lead the

@@ -20,6 +20,9 @@ module ludlow_tb;
 
   localparam logic [7:0] CHIP_ID = 8'h4c;
 
+  // REFCLK period in scan shift
+  localparam real SCAN_PERIOD_NS = 50.0;
+
   // STATUS bits
   localparam logic [7:0] ST_LOCK = 8'h01;
   localparam logic [7:0] ST_PLL_ACTIVE = 8'h02;
@@ -261,6 +264,7 @@ module ludlow_tb;
     #500.0;
     rst_n = 1'b1;
     source.armed = 1'b1;
+    dsd_check.timing_check = 1'b1;
     note("RST_N released");
     #1000.0;
 
@@ -784,6 +788,12 @@ module ludlow_tb;
     if (SREADY !== 1'b0 || IRQ !== 1'b0 || LOCK !== 1'b0 || DSDCLK !== 1'b0 || DSD[5:4] !== 2'b00)
       fail($sformatf("%s: SREADY %b, IRQ %b, LOCK %b, DSDCLK %b, DSD[5:4] %b", what, SREADY, IRQ, LOCK,
                      DSDCLK, DSD[5:4]));
+
+    // The shift mode gives CS_N to MISO a whole scan period, so the pin is
+    // strobed no sooner after CS_N changes
+    miso_strobe_after_cs_n_in_shift: assert ($realtime - spi.cs_changed >= SCAN_PERIOD_NS)
+      else fail($sformatf("miso_strobe_after_cs_n_in_shift, %s: MISO strobed %0.1f ns after CS_N changed", what,
+                          $realtime - spi.cs_changed));
     if (MISO !== 1'b1)
       fail($sformatf("%s: MISO driven while CS_N is high", what));
   endtask
@@ -793,6 +803,7 @@ module ludlow_tb;
   // REFCLK with the PLL held in reset.
   task automatic test_mode_phase();
     dsd_check.idle_mask = 6'h30;
+    dsd_check.timing_check = 1'b0;
     test_mode = 1'b1;
     note("TEST_MODE high");
     wait_ns(500.0);
@@ -806,6 +817,7 @@ module ludlow_tb;
     note("TEST_MODE low");
     wait_ns(500.0);
     dsd_check.idle_mask = 6'h3f;
+    dsd_check.timing_check = 1'b1;
   endtask
 
   task automatic run_reset_chip();
@@ -1166,6 +1178,15 @@ module ludlow_tb;
   initial forever begin
     @(LOCK);
     note($sformatf("LOCK pin %b", LOCK));
+  end
+
+  // The shift mode bounds LOCK's synchronizers without a hold check, since
+  // TEST_MODE holds the PLL in reset and LOCK cannot move. LOCK changes on
+  // the rising edge, so it is checked on the falling one.
+  always @(negedge refclk) begin
+    if (test_mode === 1'b1)
+      lock_static_in_test_mode: assert (LOCK === 1'b0)
+        else fail($sformatf("lock_static_in_test_mode, LOCK is %b in test mode", LOCK));
   end
 
   // Stop early once a run has clearly failed
