@@ -99,16 +99,17 @@ set_output_delay -clock clk_spi -max 10.0 [get_ports MISO]
 set_output_delay -clock clk_spi -min 0.0 [get_ports MISO]
 
 # CS_N enables MISO's driver a whole byte before the host reads MISO, since
-# the first byte of every transfer is the command. The testbench asserts that
-# the host never reads MISO sooner (testbench guide, timing exceptions).
+# the first byte of every transfer is the command. The testbench's assertion
+# miso_read_after_command holds the host to that (Chip testbench, Timing
+# exceptions and their assertions).
 set_multicycle_path 2 -setup -from [get_ports CS_N] -to [get_ports MISO]
 set_multicycle_path 1 -hold -from [get_ports CS_N] -to [get_ports MISO]
 
 # DSD lines within 5 ns of DSDCLK at the pins
 # DSD and DSDCLK leave the serializer on the same core edge, at which DSDCLK
 # falls. The lines are compared with that falling edge, not the next one. The
-# testbench asserts that DSD changes only with DSDCLK's fall (testbench guide,
-# timing exceptions).
+# testbench's assertion dsd_changes_with_dsdclk_fall holds DSD to changes with
+# DSDCLK's fall (Chip testbench, Timing exceptions and their assertions).
 set dsd_outputs [get_ports {DSD[*]}]
 set_output_delay -clock clk_dsd -clock_fall -max -5.0 $dsd_outputs
 set_output_delay -clock clk_dsd -clock_fall -min 5.0 $dsd_outputs

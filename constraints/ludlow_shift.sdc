@@ -61,10 +61,15 @@ set_output_delay -clock clk_scan -clock_fall -min 0.0 [get_ports MISO]
 
 # CS_N enables MISO's driver straight through, so that path keeps the whole
 # scan period from CS_N's change that a rising-edge budget gives it.
+# The testbench's assertion miso_strobe_after_cs_n_in_shift strobes MISO no
+# sooner (Chip testbench, Timing exceptions and their assertions).
 set_max_delay $scan_period -from [get_ports CS_N] -to [get_ports MISO]
 
 # LOCK from the PLL
 # The PLL is held in reset, but LOCK still reaches its two synchronizers.
+# LOCK stays low throughout, which the testbench's assertion
+# lock_static_in_test_mode checks (Chip testbench, Timing exceptions and their
+# assertions).
 set lock_sync [get_pins {u_clocks.u_lock_ref_sync.meta_reg/D u_clocks.u_lock_sync.meta_reg/D}]
 set_max_delay $scan_period -ignore_clock_latency -through [get_pins u_pll/LOCK] -to $lock_sync
 set_false_path -hold -through [get_pins u_pll/LOCK] -to $lock_sync
