@@ -384,24 +384,31 @@ The PLL output's duty cycle of 45 to 55% is modelled in the SDC.
 Exceptions inside one clock are few, and each rests on the protocol or on
 the constraint's own definition:
 
-======================================  ==================================================
-Exception                               Why it holds
-======================================  ==================================================
-CS_N to MISO, setup multicycle 2        the first byte of every transfer is the command,
-                                        so MISO is first sampled eight SCLK periods after
-                                        CS_N falls; the bench checks that MISO floats
-                                        while CS_N is high and reads every register at
-                                        10 MHz
-DSD, setup multicycle 0, hold -1        the window is taken at the same DSDCLK edge that
-                                        launches the data, which makes the check no
-                                        looser than the 5 ns of the specification
-SCAN_EN heads, bound and no hold        SCAN_EN is held low in the functional mode, so a
-                                        scan flop takes D, never its scan input
-                                        (``Q = SCE ? SCD : D`` in the cell's function)
-synchronizer inputs, no hold            the first stage samples a signal of another
-                                        domain at any time, and the second stage gives
-                                        it a cycle to settle
-======================================  ==================================================
+=====================================  ==================================================
+Exception                              Why it holds
+=====================================  ==================================================
+CS_N to MISO, setup multicycle 2       the first byte of every transfer is the command,
+                                       so MISO is first sampled eight SCLK periods after
+                                       CS_N falls (assertion
+                                       ``miso_read_after_command``)
+DSD, setup multicycle 0, hold -1       the lines change only in the core cycle in which
+                                       DSDCLK falls, so the window is taken at that edge
+                                       (assertion ``dsd_changes_with_dsdclk_fall``)
+SCAN_EN heads, bound and no hold       SCAN_EN is held low in the functional mode, so a
+                                       scan flop takes D, never its scan input
+                                       (``Q = SCE ? SCD : D`` in the cell's function)
+synchronizer inputs, no hold           the first stage samples a signal of another
+                                       domain at any time, and the second stage gives
+                                       it a cycle to settle
+shift: CS_N to MISO, a scan period     MISO is strobed no sooner than a scan period
+                                       after CS_N changes (assertion
+                                       ``miso_strobe_after_cs_n_in_shift``)
+shift: LOCK, no hold                   TEST_MODE holds the PLL in reset, so LOCK stays
+                                       low (assertion ``lock_static_in_test_mode``)
+=====================================  ==================================================
+
+The assertions are in the chip testbench, which lists them under Timing
+exceptions and their assertions.
 
 Bring-up runs the core on REFCLK with the PLL in reset. The host writes the
 dividers, releases the PLL reset, waits for LOCK, selects the PLL and sets RUN.
