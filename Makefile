@@ -182,7 +182,8 @@ $(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v: $(ENGINE_BUILD)/6_final.o
 
 # Slew and hold repair on the routed layout, and its own routing
 $(ENGINE_BUILD)/stamps/eco: $(ENGINE_BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func eco_hold_margin eco_slew_margin eco_cap_margin hold_delay_cells antenna_diode antenna_route_rounds \
+	@$(STAMP) $@ --config $(ENGINE_CONFIG) macros sdc_func eco_hold_margin eco_slew_margin eco_cap_margin eco_new_buffer_dont_use \
+		eco_path_slew hold_delay_cells antenna_diode antenna_route_rounds \
 		fill_cells route_threads route_iterations \
 		-- $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/5_route_slow.spef $(ENGINE_BUILD)/5_route_fast.spef \
 		flow/dst_engine/eco.tcl flow/dst_engine/edge_diodes.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl flow/common/sizing.tcl \

@@ -86,3 +86,54 @@ proc size_up_drivers {skip rounds} {
     }
     return $resized
 }
+
+# Size up the slow drivers on the paths that miss setup
+# The first pass's new buffers are estimated without wires, and a weak one
+# can drive a long reset or select net slowly once routed. On the extracted
+# wires, a driver on a failing path whose output slew is over the limit gets
+# the next stronger cell of its family, which keeps its wires. Returns the
+# number of cells resized.
+proc size_up_path_drivers {slew_limit rounds} {
+    set resized 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        utl::redirectStringBegin
+        report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+            -fields {slew cap fanout} -digits 4
+        set report [utl::redirectStringEnd]
+
+        # Take the driver lines of the data paths, which carry a fanout
+        set drivers {}
+        foreach line [split $report \n] {
+            if {![regexp {^\s+\d+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+[v^]\s+(\S+)/\S+\s+\(\S+\)} \
+                      $line -> slew name]} {
+                continue
+            }
+            if {$slew > $slew_limit} {
+                lappend drivers $name
+            }
+        }
+        set drivers [lsort -unique $drivers]
+        if {![llength $drivers]} {
+            break
+        }
+
+        set changed 0
+        foreach name $drivers {
+            set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+            set master [get_name [get_lib_cells -of_objects $cell]]
+            set stronger [stronger_cell $master]
+            if {$stronger eq ""} {
+                puts "sizing: $name ($master) has no stronger cell"
+                continue
+            }
+            replace_cell $cell $stronger
+            puts "sizing: $name from $master to $stronger on a path that misses setup"
+            incr changed
+        }
+        incr resized $changed
+        if {!$changed} {
+            break
+        }
+    }
+    return $resized
+}

@@ -108,6 +108,13 @@ set eco_hold_margin 0.05
 set eco_slew_margin 10
 set eco_cap_margin 20
 
+# A weak buffer that the first pass put on the reset net drove 199 fF at a
+# 1.25 ns slew once routed, and recovery missed by 0.52 ns in the build of
+# commit 34e8265. The first pass leaves the weakest buffer out, and the second
+# sizes up every driver over this slew (ns) on a path that misses setup.
+set eco_new_buffer_dont_use sg13g2_buf_1
+set eco_path_slew 0.5
+
 # Fill
 # Plain fill only, because the kit's decap cells break Metal1 spacing
 # (M1.b) beside routed wires.
