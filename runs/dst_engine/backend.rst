@@ -294,3 +294,110 @@ drc, lvs                 kit decks, no marker
 
 The figures are in ``runs/signoff.csv``. The earlier runs above were on
 databases of earlier, randomized builds.
+
+Release build
+-------------
+
+The release build ran ``make -j2 signoff`` on an empty build folder. Its
+partition stages through finish ran at commit ``0b33576``, whose inputs to
+them hash the same at the release commit, and its ECO and views at commit
+``68361f8``. Global placement puts a diode on the first free site beside
+each input pin but the clock's (288 diodes), and routing added 68 more in
+its antenna rounds.
+
+=================  =======  =========  =========  =========  =========
+stage              run (s)  slow WNS   slow hold  fast WNS   fast hold
+=================  =======  =========  =========  =========  =========
+clock tree              48      0.450      0.110      4.176      0.050
+global route            \-      0.515      0.371      4.135      0.132
+detailed route        1138      0.332      0.240      4.159      0.040
+ECO pass 1             496      0.199      0.250      4.056      0.076
+ECO pass 2             255      0.208      0.250      4.059      0.077
+=================  =======  =========  =========  =========  =========
+
+Recovery after the first ECO pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same build's first ECO, as committed at ``0b33576``, took the slow corner
+from +0.350 to -0.520 ns (TNS -12.589), and the partition's sign-off failed
+on it:
+
+    FAIL  slack        41 of 42 items passed, 111 s
+            fail recovery/func/slow_1p08V_125C: -0.52169 ns (at least 0), rst_n
+            to coef_store.bank[6].staging[34]_reg/RESET_B; 78 of 3292 endpoints
+            miss, by 12.68 ns in all
+
+The pass's slew and load repair estimates a new buffer without wires
+(EST-0027), and it split the reset net with an sg13g2_buf_1 that drove
+198.7 fF at a 1.25 ns slew once routed:
+
+    6  198.7489    1.2525    0.9519    8.2271 ^ fanout9288/X (sg13g2_buf_1)
+    8  105.8625    0.6711    0.8515    9.0786 ^ fanout9286/X (sg13g2_buf_1)
+
+The second pass sized up drivers only for their slew and load limits, which
+this one met. Two changes went in together (commit ``68361f8``): the first
+pass leaves sg13g2_buf_1 out, and the second sizes up every driver over
+0.5 ns of slew on a path that misses setup. Each was tried alone first:
+
+================================================  ===========
+slow setup WNS (ns)                               result
+================================================  ===========
+first ECO as committed at ``0b33576``             -0.520
+path sizing alone, on that database               +0.330
+first pass without sg13g2_buf_1, then pass 2      +0.208
+both, in the release build                        +0.208
+================================================  ===========
+
+Path sizing found nothing to do in the release build. The figures of the
+first two rows are from OpenROAD sessions on that build's database, with
+its extracted wires.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/dst_engine.toml --record`` on the release build's ECO
+database gave SIGNOFF PASS with 29 checks passing:
+
+=======================  ===================================================
+check                    figure
+=======================  ===================================================
+slack                    setup +0.207 ns slow, hold +0.077 ns fast
+clocks                   clock pin slew 54 ps (typical), port registers
+                         within 0.328 ns of the mean (slow)
+electrical               worst load 48.7 fF against 64 (an SRAM output),
+                         worst slew 0.399 ns against 0.595 (slow)
+power, ir                31.0 mW over the workload, static drop 0.071%
+drc, lvs                 kit decks, no marker
+=======================  ===================================================
+
+Input diodes
+~~~~~~~~~~~~
+
+The diodes that global placement puts beside the input pins do not stay on
+the pins' nets. ``buffer_ports`` in the placement stage and hold repair at
+routing put a cell between each pin and its loads, and the diode stays with
+the loads. The routing stage then joins a copy to each pin's net at the pin,
+and legalization moves it away: in the release build all 288 pins' diodes
+are copies, 284 of them more than 15 um from their pins and up to 102 um.
+
+A first ECO pass that moved each pin's own diode back onto the pin's net and
+removed the copies (commit ``547f991``) routed the 596 changed nets with no
+violation and no antenna net, and then stayed over 20 minutes in filler
+placement, inside ``odb::dbHashTable::growTable`` by a backtrace of the
+running process. It was stopped and reverted, and the release build keeps
+the flow of ``68361f8``. A fix that holds the diode on the pin's net must
+come before port buffering, or must leave the copies in place.
+
+Antennas, stricter deck
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stricter copy of the kit's antenna deck that the tool notes give for
+IHP, which counts no diode that only a higher metal joins, was run on the
+partition's GDS alone. It marks one gate, which lies inside the SRAM of
+coefficient bank 6 under its address pins A_ADDR[5] and A_BIST_ADDR[5], at
+(606.6, 398.0) in the partition's coordinates: 220.4 (Metal2 64.7 and
+Metal3 154.8) against the limit of 200, over the 220 that the notes let
+stand. The SRAM's view gives that pin a gate area of 0.201 um2 on Metal2,
+and the router's own antenna check passes the net. Its cause was not traced
+further. The chip's run of the same deck, in the chip's record, adds one
+gate at the partition's edge.
