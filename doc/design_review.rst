@@ -153,3 +153,107 @@ Findings
        without a PLL edge, the core is reset, RUN and CLK_SEL clear and
        LOCK_LOST is set.
      - bench run ``lock_loss``
+
+Implementation findings
+-----------------------
+
+Rows I1 to I9 come from reading the flow's results against the
+requirements, after the first clean build of both levels. Each names the
+test or run that now covers it. The figures are those of the release build
+in the run records. I2 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix or answer
+     - Covered by
+   * - I1
+     - medium
+     - Six sign-off items of the chip were listed as faults of the command
+       without a smallest case, and the routing item without a check of its
+       own.
+     - Each item was run again with the command's current version and keeps
+       its row only with the smallest case that shows the fault. The analog
+       nets are supply nets in the database from the floorplan on, and the
+       pad's ``pad`` pin is a signal pin of the kit's analog pad, so any
+       netlist written from the database joins it to the PLL whatever the RTL
+       says. A routed-layer check holds every signal and clock wire of both
+       levels to Metal5 and below.
+     - ``signoff/pending``; ``make routed-layers`` and
+       ``make routed-layers-fault``
+   * - I2
+     - high
+     - A stricter copy of the kit's antenna deck, which counts no diode that
+       only a higher metal joins, gave 372 on a delay cell behind the
+       partition input cs_data[0] and 246 on the REFCLK synchronizer of the
+       PLL's LOCK. Neither had a diode below the Metal3 that collects the
+       charge, and the partition's abstract carries no antenna values.
+     - The chip puts a diode beside each gate on LOCK, which cleared it. The
+       partition puts a diode beside each input pin at global placement, but
+       port buffering and hold repair leave it behind a new cell, and the
+       copy on the pin's net lands up to 100 um away. The deck still marks
+       hold8041 on cs_data[6] at 407, and a gate inside an SRAM at 220. Both
+       stay open, with the fix named in the records.
+     - strict antenna deck on the release GDS (chip record, Antennas)
+   * - I3
+     - low
+     - A clock pin slew of 147 ps against 150 behind the delay cells that the
+       shift stage puts on one synchronizer's clock pin.
+     - The REFCLK and SCLK trees are already balanced at their heads. The
+       clock select's own registers sit ahead of the trees on the nets that
+       feed them, so their delay stays at the leaf, and a two-drive buffer
+       now ends each such chain at the clock pin. The worst clock pin slew
+       is 98 ps, against 147 before.
+     - chip sign-off, clock slew
+   * - I4
+     - medium
+     - The static drop on AVDD and AVSS was not measured, although the
+       requirements hold AVDD to 3%.
+     - The own IR-drop script solves AVDD and AVSS from their two pads each
+       to the PLL's pins at its 5 mA, and fails on a net without its pads or
+       over the limit.
+     - ``tests/power/ir_drop.sh``
+   * - I5
+     - low
+     - A mutant survivor's note said that scan patterns cover it, which no
+       run showed.
+     - The survivor stays and its note says why. Its two flops reach a pin
+       only through the scan chains, which are stitched after placement, and a
+       copy of the RTL with the mutant passed ``reset_chip``, which raises
+       TEST_MODE.
+     - testbench guide, Known survivors
+   * - I6
+     - medium
+     - Multicycle paths inside one clock had a written reason but no
+       assertion or proof.
+     - Each in-clock exception of the chip names the bench assertion or the
+       proof that holds its condition, and each assertion was seen to fail
+       once. The partition's constraints hold none.
+     - testbench guide, Timing exceptions and their assertions
+   * - I7
+     - low
+     - A floorplan record gave the die from before the resize.
+     - Each committed record is regenerated from the release build or names
+       the commit at which it was written.
+     - run records
+   * - I8
+     - low
+     - The chip's worst functional path was not explained.
+     - It is the coded-stream fetch's byte select: the ring's fetch position
+       register fans out through one-drive buffers and gates that drive 110
+       to 370 fF at slews up to 2.2 ns, into the gather and cs_data
+       registers. It is neither an SRAM read nor a ring request. Sizing those
+       drivers would move it.
+     - chip record, Worst paths
+   * - I9
+     - medium
+     - The interface gave MISO a 10 pF board load, which with its pad's own
+       pin exceeds the 10 pF that every three-state pad of the kit is
+       characterized to.
+     - The interface specifies 8 pF on MISO in both modes, and both chip
+       constraint files load it so.
+     - chip sign-off, electrical

@@ -300,3 +300,121 @@ sides, so the north and south supply pads feed the core along the buses and
 around the corners. In a one-off run on the layout of commit ``abfcbc3``,
 fed at the west and east pads alone at their nearest straps, the estimate
 read 13.1 mV on VDD and 12.5 mV on VSS, still within the limit.
+
+Release build
+-------------
+
+The release build ran ``make -j2 signoff`` on an empty build folder. The
+chip's stages from the floorplan on, both sign-off runs and the own checks
+ran at commit ``68361f8``. Timing is in ns on the functional constraints.
+
+============================  ==========  ==========  ==========  ==========
+stage                         slow WNS    slow hold   fast WNS    fast hold
+============================  ==========  ==========  ==========  ==========
+clock trees                   +0.420      +0.159      +2.925      +0.051
+global route                  +0.332      +0.247      +2.995      +0.129
+detailed route, extracted     -1.746      +0.346      +3.207      +0.122
+ECO functional pass 1         -0.957      +0.346      +3.207      +0.087
+ECO functional pass 2         +0.073      +0.346      +3.207      +0.088
+ECO functional pass 3         +0.072      +0.346      +3.207      +0.088
+sign-off                      +0.072      \-          \-          +0.088
+============================  ==========  ==========  ==========  ==========
+
+Routing left 39 pins over their slew limit, on buffers that repair had
+placed before the wires were known, and setup at -1.746 ns (TNS -22.167).
+The first functional pass brought them to 3 and the second to none, with
+setup at +0.073. The shift pass took shift hold from -0.009 to +0.088 ns.
+Routing put 304 diodes at the partition's edge and 3 beside the gates on
+the PLL's LOCK, and ended with no violation and no antenna net.
+
+``signoff run signoff/ludlow.toml --record`` gave SIGNOFF OPEN with 25 checks
+passing and six open, each a ``tool:`` row of ``signoff/pending``:
+
+========================  =======  ==========================================
+check                     verdict  figure or what fails
+========================  =======  ==========================================
+slack                     PASS     setup +0.072 ns slow, hold +0.088 ns fast,
+                                   DSD inside its window at every corner
+                                   (output hold +2.822 ns fast)
+clocks                    PASS     core port registers within 0.177 ns of the
+                                   mean, shift within 1.015 ns, clock pin slew
+                                   98 ps
+electrical                PASS     MISO into 8 pF, no pin over a limit
+drc, lvs                  PASS     kit decks, no marker
+levels                    PASS     the partition's run passes on this GDS
+gatesim, power, ir        OPEN     the bench does not build (``tool:``)
+equiv, rtl                OPEN     scan_in and analog pad pins (``tool:``)
+routing                   OPEN     28 ports on TopMetal2 (``tool:``)
+========================  =======  ==========================================
+
+The clock pin slew fell from 147 to 98 ps, at u_decode.u_ring.pin_data[9]_reg,
+since the shift stage now ends each delay chain on the clock select's own
+registers with an sg13g2_buf_2 at the clock pin. MISO passes the electrical
+check into the 8 pF that the interface now gives it.
+
+The own checks passed on the same databases: four-state reset simulation,
+scan shift through the four chains of each level, flat timing (setup +0.072,
+hold +0.063 ns, both levels extracted), gate simulation of all 24 bench runs
+on the final netlists, the power estimate (69.24 mW at the typical corner),
+the IR-drop estimate (VDD 0.95%, 1.00% with the partition's own drop, VSS
+0.79%, AVDD and AVSS 0.052% each), utilization (51.9% over the L), the
+floorplan check, the routed-layer check with its fault, and the pad-list
+check.
+
+The tool rows
+~~~~~~~~~~~~~
+
+The command's six open items read as before with signoff 1.6d. For the
+analog pads, the netlist that OpenROAD writes from the final database
+without supply pins keeps ``.pad(avdd)`` on pad_avdd_0 and pad_avdd_1, and
+``.pad(avss)`` on the AVSS pads, while it leaves out the PLL's AVDD and AVSS,
+which are supply pins in its views. The nets are already supply nets in the
+database from the floorplan on, and the pad's ``pad`` is a signal pin of
+the kit's sg13g2_IOPadAnalog, so a netlist written from the database joins
+the pads to the PLL whatever the RTL says. Leaving the pads unconnected in
+the RTL and joining them by global connection would give the same database,
+and was not built.
+
+Worst functional paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The five worst setup paths at the slow corner all start at the ring's fetch
+position register and end in the coded-stream fetch's gather and cs_data
+registers (+0.072, +0.189, +0.286, +0.393 and +0.562 ns). It is the fetch's
+byte select, which is neither an SRAM read nor a ring request. Most of the
+9.8 ns of data delay is in weak cells that drive long wires:
+
+    8  371.2452    1.1832    0.8433    4.3718 ^ fanout4049/X (sg13g2_buf_2)
+    5  224.8503    2.1539    1.7820    7.4646 v _09962_/Y (sg13g2_nand2_1)
+    2  203.0044    1.1117    1.4374    8.9020 ^ _09964_/Y (sg13g2_inv_2)
+    7  213.2734    1.3466    1.2830   10.1851 ^ fanout2176/X (sg13g2_buf_1)
+    1  111.5276    1.4499    1.3718   12.4474 ^ _09976_/Y (sg13g2_a22oi_1)
+
+Sizing those drivers on the extracted wires, as the partition's second ECO
+pass now does for paths that miss setup, would move it, with a positive
+slack threshold since the path meets timing. The chip's ECO does not size
+for setup, and this was not tried.
+
+Antennas, stricter deck
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stricter copy of the kit's antenna deck ran once on the release GDS
+(about 25 minutes) and marked two gates:
+
+===============================  ==============================================  ==========
+place (um)                       gate and net                                    ratio
+===============================  ==============================================  ==========
+(1465.8, 859 to 861), chip       partition: hold8041/A on its input cs_data[6]   407.1
+(606.6, 398 to 400), partition   inside the SRAM of coefficient bank 6, under    220.4
+                                 A_ADDR[5] and A_BIST_ADDR[5]
+===============================  ==============================================  ==========
+
+The 246 on pll_lock is gone with the diodes beside its gates, and so is the
+372 on cs_data[0]. The partition's input pins still have no diode joined
+below Metal3 at the pin, because port buffering and hold repair put a cell
+between each pin and the diode that global placement puts beside it, and
+the copy that routing joins to the pin's net lands up to 100 um away (the
+partition's record, Input diodes). On cs_data[6] that copy joins above
+Metal3, and Metal3 carries 402 of the 407. A first ECO pass that moved the
+diodes back did not finish (same record). Both gates stay open, with the
+fix for the first named there.
