@@ -151,7 +151,7 @@ Scan test
 
 Four scan chains run in on SDATA[3:0] and out on DSD[3:0], shifted by REFCLK
 at 20 MHz with SCAN_EN high. Each chain passes through the chip's flops and
-then the partition's. In the build of commit ``2a91720`` chain 0 holds 584
+then the partition's. In the release build (commit ``68361f8``) chain 0 holds 584
 chip flops and 823 partition flops, and chains 1 to 3 hold 581 and 823. Set up
 the tester as follows:
 
@@ -218,7 +218,9 @@ routing          the top-layer rule counts the 28 signal ports on the  no signal
 ===============  ====================================================  ============================
 
 Two more things are open outside the sign-off run. A stricter copy of the
-kit's antenna deck finds gates over its limit, inside the partition and on the
-PLL's LOCK net, while the kit's own deck passes. The PLL's views are the
-data sheet's, so its duty cycle, jitter and layout are checked only as the PLL
-interface note describes.
+kit's antenna deck, which counts no diode that only a higher metal joins,
+marks two gates in the release GDS while the kit's own deck passes: a delay
+cell on the partition's input cs_data[6] at a ratio of 407, and a gate inside
+one of the partition's coefficient SRAMs at 220, against a limit of 200. The
+PLL's views are the data sheet's, so its duty cycle, jitter and layout are
+checked only as the PLL interface note describes.
