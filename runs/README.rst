@@ -6,10 +6,11 @@ the functional constraints, 5% derates and 0.33 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
 flow's sessions after the tree load both corners. Every figure comes from
-``make signoff`` run from an empty build folder at commit ``2a91720``
-(``dst_engine/backend.rst`` and ``ludlow/backend.rst`` give the invocations),
-and the partition's global route from its probe stage on the same placement.
-The chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
+the release build, ``make signoff`` run from an empty build folder, whose
+flow stages and sign-off runs ran at commit ``68361f8``
+(``dst_engine/backend.rst`` and ``ludlow/backend.rst``, Release build). The
+partition's global route is its probe stage on the same placement. The
+chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -29,55 +30,55 @@ The chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
-     - 273,182 (16,163 cells)
+     - 273,182 (16,155 cells)
    * - ``dst_engine``
      - placement
-     - +0.872
+     - +1.15
      - 0
      - \-
      - \-
      - \-
-     - 347,693
+     - \-
    * - ``dst_engine``
-     - global route
-     - +0.479
+     - global route (probe)
+     - +0.790
      - 0
      - \-
      - 0
      - \-
-     - 347,693
+     - \-
    * - ``dst_engine``
      - clock tree
-     - +0.166
+     - +0.450
      - 0
-     - +0.127 (slow), +0.050 (fast)
+     - +0.110 (slow), +0.050 (fast)
      - \-
      - \-
-     - 391,225
+     - \-
    * - ``dst_engine``
      - detailed route, extracted
-     - +0.779
+     - +0.332
      - 0
-     - +0.178 (slow), +0.081 (fast)
+     - +0.240 (slow), +0.040 (fast)
      - 0
      - 0 router markers
      - \-
    * - ``dst_engine``
      - ECO, two passes, extracted
-     - +0.632
+     - +0.208
      - 0
-     - +0.186 (slow), +0.078 (fast)
+     - +0.250 (slow), +0.077 (fast)
      - \-
      - 0 router markers
-     - 408,561
+     - 412,801
    * - ``dst_engine``
      - sign-off (SIGNOFF PASS)
-     - +0.631
+     - +0.207
      - 0
-     - +0.078 (fast)
+     - +0.077 (fast)
      - \-
      - kit deck: PASS
-     - 408,561
+     - 412,801
    * - ``ludlow``
      - synthesis
      - \-
@@ -85,60 +86,52 @@ The chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
-     - 181,381 (10,154 cells)
-   * - ``ludlow``
-     - placement
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - 231,909
+     - 181,381 (10,123 cells)
    * - ``ludlow``
      - clock tree
-     - +0.069
+     - +0.420
      - 0
-     - +0.185 (slow), +0.053 (fast)
+     - +0.159 (slow), +0.051 (fast)
      - \-
      - \-
      - \-
    * - ``ludlow``
      - global route
-     - +0.093
+     - +0.332
      - 0
-     - +0.148 (fast)
+     - +0.247 (slow), +0.129 (fast)
      - 0
      - \-
      - \-
    * - ``ludlow``
      - detailed route, extracted
-     - -1.367
-     - -13.447
-     - +0.115 (slow), +0.122 (fast)
+     - -1.746
+     - -22.167
+     - +0.346 (slow), +0.122 (fast)
      - \-
      - 0 router markers
      - \-
    * - ``ludlow``
      - ECO, four passes, extracted
-     - +0.314
+     - +0.072
      - 0
-     - +0.108 (slow), +0.083 (fast)
+     - +0.346 (slow), +0.088 (fast)
      - \-
      - 0 router markers
-     - 261,707
+     - 262,976
    * - ``ludlow``
      - sign-off (SIGNOFF OPEN)
-     - +0.312
+     - +0.072
      - 0
-     - +0.083 (fast)
+     - +0.088 (fast)
      - \-
      - kit deck: PASS
-     - 261,707
+     - 262,976
    * - both
      - flat timing
-     - +0.312
+     - +0.072
      - 0
-     - +0.082 (fast)
+     - +0.063 (fast)
      - \-
      - \-
      - \-
@@ -176,8 +169,8 @@ routed chip's timing, coverage at both levels and the core resize to 52%
 over the L) called for no RTL change. From now on an RTL change needs a
 reason from a report, a review or a failing test. A stronger tri-state pad
 for MISO was named as a candidate, but every tri-state pad of the kit has
-delay tables to 10 pF and a larger pin capacitance with more drive, so none
-meets MISO's load (``signoff/pending``), and the RTL stays as it is.
+delay tables to 10 pF, their own pin included. The interface now gives MISO
+an 8 pF board load, which its pad meets, and the RTL stays as it is.
 
 The stage reports that the flow writes sit beside them: ``synth_cells.txt``,
 ``floorplan.txt``, ``place_timing.txt`` and ``global_route.txt`` for each
