@@ -385,8 +385,19 @@ removed the copies (commit ``547f991``) routed the 596 changed nets with no
 violation and no antenna net, and then stayed over 20 minutes in filler
 placement, inside ``odb::dbHashTable::growTable`` by a backtrace of the
 running process. It was stopped and reverted, and the release build keeps
-the flow of ``68361f8``. A fix that holds the diode on the pin's net must
-come before port buffering, or must leave the copies in place.
+the flow of ``68361f8``.
+
+The same move was then measured on a copy of the release database in a
+scratch folder, with the layout streamed without fill. It rerouted 576 nets
+with no violation, one antenna round added 9 diodes (five internal nets had
+lost theirs), and every pin's diode sat within 7.2 um of its pin. Setup at
+the slow corner read +0.171 ns and hold at the fast corner +0.077 ns on the
+unfilled layout's extraction. Streamed into the chip with the release's
+chip layout, the stricter deck no longer marked hold8041, and marked only the
+SRAM gate below at 220.4. Filler placement hung there too, twice, so the
+hang follows the move and the removal of the copies, not the reroute. What
+remains to try is removing the copies ahead of the fill's removal, or leaving
+them in place, and then filling in a fresh session.
 
 Antennas, stricter deck
 ~~~~~~~~~~~~~~~~~~~~~~~

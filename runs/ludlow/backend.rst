@@ -415,6 +415,7 @@ below Metal3 at the pin, because port buffering and hold repair put a cell
 between each pin and the diode that global placement puts beside it, and
 the copy that routing joins to the pin's net lands up to 100 um away (the
 partition's record, Input diodes). On cs_data[6] that copy joins above
-Metal3, and Metal3 carries 402 of the 407. A first ECO pass that moved the
-diodes back did not finish (same record). Both gates stay open, with the
-fix for the first named there.
+Metal3, and Metal3 carries 402 of the 407. An ECO pass that moved the
+diodes back cleared hold8041 on a copy of the layout, but its filler
+placement did not end (same record). Both gates stay open, with the next
+step for the first named there.

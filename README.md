@@ -92,9 +92,10 @@ cell on the partition's input cs_data[6] reaches 407, because port buffering
 and hold repair leave the diode that global placement puts beside each input
 pin behind a new cell, and the copy that routing joins to the pin's net lands
 up to 100 um away. A gate inside a coefficient SRAM reaches 220. The kit's
-own deck passes both in sign-off. A fix that moved the diodes back in the ECO
-did not finish its run and was reverted; the records give the next step
-(`runs/dst_engine/backend.rst`, Input diodes).
+own deck passes both in sign-off. Moving each pin's own diode back onto its
+net in the ECO cleared the first gate on a copy of the release layout, but
+the ECO's filler placement then did not end, so the change was reverted
+(`runs/dst_engine/backend.rst`, Input diodes, gives the next step).
 
 The PLL's views come from its data sheet figures, so its timing, duty cycle,
 jitter and layout rest on them (`doc/pll.rst`).
@@ -114,7 +115,8 @@ It runs the model's self-checks, the unit benches, the four-state reset
 simulation, the testbench, mutants and coverage under `signoff run --only`,
 and both levels' flows through placement with their checks and `signoff run
 --early`, and ends with `ci: N passed, M failed`. A check that leaves no
-verdict counts as failed.
+verdict counts as failed. A fresh clone of commit `1253afe` with an empty
+HOME gave `ci: 15 passed, 0 failed` in 885 s.
 
 Each flow stage is a make target that is redone only when the content of its
 inputs changes (`make help` lists them). The main targets are:
