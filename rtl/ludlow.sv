@@ -79,8 +79,6 @@ module ludlow (
     wire        lock_pad;
     wire  [5:0] dsd_pad;
     wire        dsdclk_pad;
-    wire        avdd;
-    wire        avss;
 
     // Drive the outputs from nets, since the kit's pad pins are inout. MISO is a net
     // port itself, so that it can float.
@@ -333,28 +331,31 @@ module ludlow (
     sg13g2_IOPadIOVss pad_iovss_s0 (
     );
 
-    // Feed the PLL its analog supply
+    // Bring in the PLL's analog supply
+    // The pads' pad pins and the PLL's AVDD and AVSS carry a supply, so the
+    // floorplan joins them on the nets avdd and avss, as it joins every
+    // cell's supplies.
     (* keep *)
     sg13g2_IOPadAnalog pad_avdd_0 (
-        .pad    (avdd),
+        .pad    (),
         .padres ()
     );
 
     (* keep *)
     sg13g2_IOPadAnalog pad_avdd_1 (
-        .pad    (avdd),
+        .pad    (),
         .padres ()
     );
 
     (* keep *)
     sg13g2_IOPadAnalog pad_avss_0 (
-        .pad    (avss),
+        .pad    (),
         .padres ()
     );
 
     (* keep *)
     sg13g2_IOPadAnalog pad_avss_1 (
-        .pad    (avss),
+        .pad    (),
         .padres ()
     );
     // Share DSD[3:0] with the scan outputs
@@ -367,9 +368,7 @@ module ludlow (
         .DIVN   (divn),
         .DIVM   (divm),
         .CLKOUT (pll_clk),
-        .LOCK   (pll_lock),
-        .AVDD   (avdd),
-        .AVSS   (avss)
+        .LOCK   (pll_lock)
     );
 
     clock_reset u_clocks (

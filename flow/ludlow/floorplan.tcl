@@ -70,18 +70,33 @@ initialize_floorplan \
 source flow/common/tracks.tcl
 puts "floorplan: die $die_width x $die_height um, core $core_width x $core_height um at ($core_x0, $core_y0)"
 
-# Mark the analog supplies, the nets that the netlist gives the PLL's supply pins
+# Join the analog supplies
+# The RTL leaves the analog pads' pad pins and the PLL's supply pins open,
+# so the nets are made here, ahead of the bond pads that take the pads' nets.
 set pll [$block findInst $::pll_instance]
 if {$pll eq "NULL" || [[$pll getMaster] getName] ne "pll"} {
     error "no PLL instance $::pll_instance"
 }
-foreach {pin type} {AVDD POWER AVSS GROUND} {
-    set net [[$pll findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "$::pll_instance/$pin is on no net"
+foreach {pin net_name type} {AVDD avdd POWER AVSS avss GROUND} {
+    if {[$block findNet $net_name] ne "NULL"} {
+        error "net $net_name is already in the netlist"
     }
+    set net [odb::dbNet_create $block $net_name]
     $net setSigType $type
     $net setSpecial
+    set ::analog_net($pin) $net_name
+    [$pll findITerm $pin] connect $net
+}
+foreach {name pin index} $::analog_pads {
+    set pad [$block findInst $name]
+    if {$pad eq "NULL"} {
+        error "no analog pad $name"
+    }
+    set iterm [$pad findITerm $::analog_pad_pin]
+    if {[$iterm getNet] ne "NULL"} {
+        error "$name/$::analog_pad_pin is already on [[$iterm getNet] getName]"
+    }
+    $iterm connect [$block findNet $::analog_net($pin)]
 }
 
 # Join the pad supplies to the core and pad rings before abutment names the ring nets

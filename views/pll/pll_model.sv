@@ -8,9 +8,7 @@ module pll (
     input  logic [5:0] DIVN,
     input  logic [1:0] DIVM,
     output logic       CLKOUT,
-    output logic       LOCK,
-    inout  wire        AVDD,
-    inout  wire        AVSS
+    output logic       LOCK
 );
 
     localparam int LOCK_PERIODS = 1000;

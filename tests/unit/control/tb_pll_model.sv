@@ -25,9 +25,7 @@ module tb_pll_model;
         .DIVN   (divn),
         .DIVM   (divm),
         .CLKOUT (clkout),
-        .LOCK   (lock),
-        .AVDD   (),
-        .AVSS   ()
+        .LOCK   (lock)
     );
 
     initial begin
