@@ -124,19 +124,22 @@ set_output_delay -clock clk_ref -max 0.0 [get_ports LOCK]
 set_output_delay -clock clk_ref -min 0.0 [get_ports LOCK]
 
 # Scan links between domains
-# Each chain starts from its SDATA input, which this mode times on REFCLK,
-# and chain 0 passes from the REFCLK flops to the SCLK flops and on to the
-# core flops. These links end at the head flops below. SCAN_EN holds every
-# scan flop on its data input in this mode, and the cells' scan input checks
-# carry no condition on it, so each link is bounded like a crossing and not
-# held. The links from SDATA carry its input delay, so they get a REFCLK
-# period. The shift mode times them all on the one scan clock.
+# Each chain starts from its SDATA input, which this mode times on REFCLK, in
+# the partition's scan input. It leaves the partition on the core clock, and
+# chain 0 passes on into the REFCLK flops, the SCLK flops and the core flops.
+# SCAN_EN holds every scan flop on its data input in this mode, and the cells'
+# scan input checks carry no condition on it, so each link is bounded like a
+# crossing and not held. The links from SDATA carry its input delay, so they
+# get a REFCLK period. The shift mode times them all on the one scan clock.
 set domain_heads [get_pins {u_spi.reading_reg/SCD u_regs.irq_reg/SCD}]
 set_max_delay $core_period -ignore_clock_latency -to $domain_heads
 set_false_path -hold -to $domain_heads
-set chain_heads [get_pins {u_clocks.stream_read_hold_reg/SCD u_clocks.stream_clear_reg/SCD u_clocks.decode_clear_reg/SCD}]
-set_max_delay $ref_period -from [get_ports {SDATA[*]}] -to $chain_heads
-set_false_path -hold -from [get_ports {SDATA[*]}] -to $chain_heads
+set partition_scan_out [get_pins {u_decode.u_engine/scan_out[0]}]
+set_max_delay $core_period -ignore_clock_latency -through $partition_scan_out -to [get_clocks clk_ref]
+set_false_path -hold -through $partition_scan_out -to [get_clocks clk_ref]
+set partition_scan_in [get_pins {u_decode.u_engine/scan_in[*]}]
+set_max_delay $ref_period -from [get_ports {SDATA[*]}] -to $partition_scan_in
+set_false_path -hold -from [get_ports {SDATA[*]}] -to $partition_scan_in
 
 # Stream FIFO between REFCLK and the core clock
 # Gray-coded pointers pass through two-flop synchronizers. The bound keeps the

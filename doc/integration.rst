@@ -150,8 +150,8 @@ Scan test
 ---------
 
 Four scan chains run in on SDATA[3:0] and out on DSD[3:0], shifted by REFCLK
-at 20 MHz with SCAN_EN high. Each chain passes through the chip's flops and
-then the partition's. In the release build (commit ``68361f8``) chain 0 holds 584
+at 20 MHz with SCAN_EN high. Each chain passes from its SDATA pad through the
+partition's flops and then the chip's. In the release build (commit ``68361f8``) chain 0 holds 584
 chip flops and 823 partition flops, and chains 1 to 3 hold 581 and 823. Set up
 the tester as follows:
 

@@ -394,9 +394,10 @@ CS_N to MISO, setup multicycle 2       the first byte of every transfer is the c
 DSD, setup multicycle 0, hold -1       the lines change only in the core cycle in which
                                        DSDCLK falls, so the window is taken at that edge
                                        (assertion ``dsd_changes_with_dsdclk_fall``)
-SCAN_EN heads, bound and no hold       SCAN_EN is held low in the functional mode, so a
-                                       scan flop takes D, never its scan input
-                                       (``Q = SCE ? SCD : D`` in the cell's function)
+SCAN_EN heads, SDATA to the            SCAN_EN is held low in the functional mode, so a
+partition's scan_in, and the           scan flop takes D, never its scan input
+partition's scan_out[0] to REFCLK,     (``Q = SCE ? SCD : D`` in the cell's function)
+bound and no hold
 synchronizer inputs, no hold           the first stage samples a signal of another
                                        domain at any time, and the second stage gives
                                        it a cycle to settle
@@ -482,17 +483,22 @@ Scan
 ----
 
 Four chains run in on SDATA[3:0] and out on DSD[3:0], with SCAN_EN as the shift
-enable and REFCLK as the shift clock at 20 MHz. Each chain passes through the
-chip's flops and then the partition's. The partition declares scan_in[3:0],
+enable and REFCLK as the shift clock at 20 MHz. Each chain passes from its
+SDATA pad straight into the partition, which the RTL joins to the pad, then
+through the chip's flops, and ends at the DSD select (a standard cell, which
+TEST_MODE switches to the chain). The partition declares scan_in[3:0],
 scan_out[3:0], scan_en and test_mode in its RTL. No chain ends on a
 synchronizer's first stage. Clock gates (sg13g2_slgcp_1) take SCAN_EN on their
 test enable.
 
-Chain 0 takes every REFCLK and SCLK register, then core registers, and chains
-1 to 3 take core registers only. The links between domains end at named head
-registers (``u_spi.reading_reg`` and ``u_regs.irq_reg`` in chain 0, and the
-first register of chains 1 to 3), and the functional mode bounds them like
-crossings, since SCAN_EN holds every scan input off in that mode. In shift,
+After the partition, chain 0 takes every REFCLK and SCLK register, then core
+registers, and chains 1 to 3 take core registers only. Chain 0 crosses from
+the partition's core clock into its first REFCLK register, and on into named
+head registers (``u_spi.reading_reg`` and ``u_regs.irq_reg``). The functional
+mode bounds these links, and the links from SDATA into the partition's
+scan_in, like crossings, since SCAN_EN holds every scan input off in that
+mode. Chains 1 to 3 stay on the core clock from the partition into their
+first register. In shift,
 the REFCLK and SCLK trees are delayed at their heads to meet the core tree,
 so that the skew between domains stays within 0.25 ns.
 

@@ -163,7 +163,7 @@ reason = "in test mode RST_N drives every reset directly and is held high throug
 [[inserted]]
 hold = { SCAN_EN = 0 }
 stage = "layout"
-reason = "scan flops replace the flops at the floorplan and the four chains are stitched after placement, each through the chip's flops into the partition's scan_in"
+reason = "scan flops replace the flops at the floorplan and the four chains are stitched after placement, each from the partition's scan_out, which the RTL feeds from SDATA, through the chip's flops to the DSD select, whose input the stitching takes off scan_out"
 
 # The floorplan check fails on settings that put a macro in the PLL keep-out
 [[fault]]

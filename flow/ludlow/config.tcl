@@ -177,21 +177,21 @@ set ::sdc_shift constraints/ludlow_shift.sdc
 
 # Scan
 # Flops become scan flops at the floorplan, before the power grid, and the
-# four chains are stitched after placement, each from its SDATA pad through
-# the chip's flops into the partition. Domains are visited in the order
-# given, each with its rank.
+# four chains are stitched after placement. Each runs from its SDATA pad
+# through the partition, which the RTL joins to the pad, and on through the
+# chip's flops to the DSD select. Domains are visited in the order given.
 set ::scan_chains 4
 set ::scan_strip_rows 4
 set ::partition_instance u_decode.u_engine
 
 # Chain 0 takes every REFCLK and SCLK flop, in this order of domains, and
 # then core flops to its share. Each later domain starts at its head flop,
-# whose scan input the functional constraints cut.
+# whose scan input the functional constraints cut, as they cut the link from
+# the partition into chain 0's first REFCLK flop.
 set ::scan_domain_order {clk_ref clk_spi clk_core}
 set ::scan_domain_heads {clk_spi u_spi.reading_reg clk_core u_regs.irq_reg}
 
-# Chains 1 to 3 start from their SDATA pads, which the functional mode times
-# on REFCLK, at these core head flops in the corridor
+# Chains 1 to 3 leave the partition at these core head flops in the corridor
 set ::scan_chain_heads {1 u_clocks.stream_read_hold_reg 2 u_clocks.stream_clear_reg 3 u_clocks.decode_clear_reg}
 
 # Clock select

@@ -92,14 +92,20 @@ def read_chains(path, level):
         index = int(fields[1])
         if index != len(chains):
             raise BenchError(f"{path}: chain {index} where chain {len(chains)} was expected")
-        end = f"scan_out[{index}]" if level == "partition" else f"scan_in[{index}]"
-        if level == "partition" and fields[2] != f"scan_in[{index}]":
-            raise BenchError(f"{path}: chain {index} starts at {fields[2]}, not scan_in[{index}]")
-        if level == "chip" and fields[2] != f"SDATA[{index}]":
-            raise BenchError(f"{path}: chain {index} starts at {fields[2]}, not SDATA[{index}]")
-        instance, _, pin = fields[3].rpartition("/")
-        if pin != end:
-            raise BenchError(f"{path}: chain {index} ends at {fields[3]}, not {end}")
+        # A partition chain runs between its ports, and a chip chain from the
+        # partition's scan output to the DSD select
+        if level == "partition":
+            partition = ""
+            if fields[2] != f"scan_in[{index}]":
+                raise BenchError(f"{path}: chain {index} starts at {fields[2]}, not scan_in[{index}]")
+            if fields[3] != f"scan_out[{index}]":
+                raise BenchError(f"{path}: chain {index} ends at {fields[3]}, not scan_out[{index}]")
+        else:
+            partition, _, pin = fields[2].rpartition("/")
+            if not partition or pin != f"scan_out[{index}]":
+                raise BenchError(f"{path}: chain {index} starts at {fields[2]}, not the partition's scan_out[{index}]")
+            if "/" not in fields[3]:
+                raise BenchError(f"{path}: chain {index} ends at {fields[3]}, not a cell pin")
         count = int(fields[4])
         entries = [line.split() for line in lines[position + 1:position + 1 + count]]
         if len(entries) != count or any(entry[0] == "chain" for entry in entries):
@@ -107,7 +113,7 @@ def read_chains(path, level):
         for entry in entries:
             if len(entry) > 2 or (len(entry) == 2 and entry[1] != "fall"):
                 raise BenchError(f"{path}: chain {index} has a malformed flop line '{' '.join(entry)}'")
-        chains.append({"end": instance, "flops": [entry[0] for entry in entries],
+        chains.append({"partition": partition, "flops": [entry[0] for entry in entries],
                        "falling": [len(entry) == 2 for entry in entries]})
         position += 1 + count
     if len(chains) != CHAINS:
@@ -304,17 +310,18 @@ def main():
                 print(f"make_bench: chip, {len(plain)} flops without scan, first {plain[0]}")
             engine_prefix = f"dut.{reference(engines[0])}"
             chip_unreset = unreset_flops(chip, cells)
+            # Each chain runs from SDATA through the partition's flops, then the chip's
             for index, (chip_chain, engine_chain) in enumerate(zip(chip_chains, engine_chains)):
-                if chip_chain["end"] != engines[0]:
-                    raise BenchError(f"{args.chip_chains}: chain {index} ends at {chip_chain['end']}, "
+                if chip_chain["partition"] != engines[0]:
+                    raise BenchError(f"{args.chip_chains}: chain {index} starts at {chip_chain['partition']}, "
                                      f"not the partition instance {engines[0]}")
-                chip_chain["falling"] += engine_chain["falling"]
-                chip_chain["unreset"] = [flop in chip_unreset for flop in chip_chain["flops"]]
-                chip_chain["unreset"] += [flop in engine_unreset for flop in engine_chain["flops"]]
-                chip_chain["paths"] = [(f"dut.{reference(flop)}", chip[flop]["cell"]) for flop in chip_chain["flops"]]
-                chip_chain["paths"] += [(f"{engine_prefix}.{reference(flop)}", engine[flop]["cell"])
-                                        for flop in engine_chain["flops"]]
-                chip_chain["names"] = chip_chain["flops"] + [f"{engines[0]}/{flop}" for flop in engine_chain["flops"]]
+                chip_chain["falling"] = engine_chain["falling"] + chip_chain["falling"]
+                chip_chain["unreset"] = [flop in engine_unreset for flop in engine_chain["flops"]]
+                chip_chain["unreset"] += [flop in chip_unreset for flop in chip_chain["flops"]]
+                chip_chain["paths"] = [(f"{engine_prefix}.{reference(flop)}", engine[flop]["cell"])
+                                       for flop in engine_chain["flops"]]
+                chip_chain["paths"] += [(f"dut.{reference(flop)}", chip[flop]["cell"]) for flop in chip_chain["flops"]]
+                chip_chain["names"] = [f"{engines[0]}/{flop}" for flop in engine_chain["flops"]] + chip_chain["flops"]
             chains = chip_chains
             write_physical(args.out, [chip, engine], args.physical_cell)
             sequential += [(f"dut.{reference(name)}", entry["cell"]) for name, entry in chip.items()
