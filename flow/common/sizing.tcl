@@ -87,17 +87,17 @@ proc size_up_drivers {skip rounds} {
     return $resized
 }
 
-# Size up the slow drivers on the paths that miss setup
+# Size up the slow drivers on the paths that miss setup, or come within a slack
 # The first pass's new buffers are estimated without wires, and a weak one
 # can drive a long reset or select net slowly once routed. On the extracted
-# wires, a driver on a failing path whose output slew is over the limit gets
+# wires, a driver on such a path whose output slew is over the limit gets
 # the next stronger cell of its family, which keeps its wires. Returns the
 # number of cells resized.
-proc size_up_path_drivers {slew_limit rounds} {
+proc size_up_path_drivers {slew_limit rounds {slack_limit 0}} {
     set resized 0
     for {set round 0} {$round < $rounds} {incr round} {
         utl::redirectStringBegin
-        report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+        report_checks -path_delay max -slack_max $slack_limit -group_path_count 1000 -endpoint_path_count 1 \
             -fields {slew cap fanout} -digits 4
         set report [utl::redirectStringEnd]
 
@@ -127,7 +127,7 @@ proc size_up_path_drivers {slew_limit rounds} {
                 continue
             }
             replace_cell $cell $stronger
-            puts "sizing: $name from $master to $stronger on a path that misses setup"
+            puts "sizing: $name from $master to $stronger on a path under $slack_limit ns of setup slack"
             incr changed
         }
         incr resized $changed

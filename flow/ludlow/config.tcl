@@ -277,6 +277,13 @@ set ::eco_hold_margin 0.05
 set ::eco_slew_margin 10
 set ::eco_cap_margin 20
 
+# The last functional pass also sizes up every driver over this slew (ns) on
+# a path under this setup slack (ns). In the build of commit 68361f8 the
+# worst path (+0.072 ns) ran through buffers and NAND gates of the smallest
+# drive at 110 to 370 fF.
+set ::eco_path_slew 0.5
+set ::eco_path_slack 0.2
+
 # Leave out of the ECO's own counts the output pads' board-facing pins
 # Each drives the 10 pF board load, above its own Liberty limits.
 set ::board_pad_pins {pad_*/pad}

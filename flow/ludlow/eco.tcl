@@ -62,6 +62,7 @@ if {$kind eq "full"} {
 } elseif {$kind eq "sizing"} {
     set repair {
         puts "eco: [size_up_drivers $::board_pad_pins 4] drivers sized up"
+        puts "eco: [size_up_path_drivers $::eco_path_slew 4 $::eco_path_slack] drivers sized up on paths under $::eco_path_slack ns of setup slack"
 
         # Buffer the drivers that no stronger cell replaces
         # A hold delay cell comes in one drive strength only, and one drove
@@ -127,8 +128,9 @@ if {$kind eq "full"} {
     puts $record "Slew and load repair with margins of $::eco_slew_margin% and $::eco_cap_margin%, setup repair with a"
     puts $record "margin of $::setup_margin ns and hold repair with a margin of $::eco_hold_margin ns at both corners,"
 } elseif {$kind eq "sizing"} {
-    puts $record "Drivers sized up for slew and load, or buffered where no cell is stronger, and hold repair"
-    puts $record "with a margin of $::eco_hold_margin ns at both corners,"
+    puts $record "Drivers sized up for slew and load, or buffered where no cell is stronger, drivers over"
+    puts $record "$::eco_path_slew ns of slew sized up on paths under $::eco_path_slack ns of setup slack, and hold"
+    puts $record "repair with a margin of $::eco_hold_margin ns at both corners,"
 } else {
     puts $record "Hold repair with a margin of $::eco_hold_margin ns at both corners,"
 }
