@@ -286,8 +286,8 @@ ci: ci-engine
 SIGNOFF_RUN = signoff run signoff/$(1).toml --record | tee build/signoff_$(1).log; \
 	tail -n 1 build/signoff_$(1).log | grep -Eq "^SIGNOFF (PASS|OPEN)"
 
-.PHONY: signoff signoff-engine signoff-chip own-checks
-signoff: signoff-engine signoff-chip own-checks
+.PHONY: signoff signoff-engine signoff-chip own-checks ir-drop ir-drop-after-signoff
+signoff: signoff-engine signoff-chip own-checks ir-drop-after-signoff
 
 signoff-engine: $(ENGINE_BUILD)/6_eco.gds $(ENGINE_BUILD)/dst_engine.lef
 	$(call SIGNOFF_RUN,dst_engine)
@@ -302,11 +302,18 @@ own-checks: $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/3_pl
 	tests/flat/run.sh
 	tests/power/gatesim.sh
 	tests/power/power.sh
-	tests/power/ir_drop.sh
 	$(OPENROAD_RUN) -python flow/check/utilization.py --chip $(CHIP_BUILD)/6_eco.odb \
 		--partition $(ENGINE_BUILD)/6_eco.odb --fill "$(call config_value,$(CHIP_CONFIG),fill_cells)"
 	$(FLOORPLAN_CHECK) --chip-config $(CHIP_CONFIG)
 	$(MAKE) --no-print-directory routed-layers routed-layers-fault pad-list-check
+
+# The drop estimate adds the partition's own drop from its sign-off report,
+# so in a full sign-off it waits for that run and for the power estimate
+ir-drop-after-signoff: signoff-engine own-checks
+	tests/power/ir_drop.sh
+
+ir-drop:
+	tests/power/ir_drop.sh
 
 # ---------------------------------------------------------------------------
 

@@ -16,11 +16,10 @@ partition_views="${POWER_PARTITION_VIEWS:-$root/build/dst_engine}"
 export PARTITION_LEF="$(realpath -ms "$partition_views/dst_engine.lef")"
 export PARTITION_LIB_STEM="$(realpath -ms "$partition_views/dst_engine_")"
 
-# The chip's share of the static drop, and the partition's own drop from
-# its sign-off run (the partition's backend run record) at its power there
+partition_report="$(realpath -ms "${POWER_PARTITION_SIGNOFF:-$root/build/signoff/dst_engine/report.json}")"
+
+# The chip's share of the static drop
 limit_percent=2.0
-partition_drop_percent=0.037
-partition_signoff_mw=31.2
 
 # The analog path from the pads to the PLL is the chip's alone, so it
 # takes the whole 3% at the PLL data sheet's current
@@ -107,6 +106,48 @@ expect_failure() {
         *) fail "$1: $reason" ;;
     esac
 }
+
+# Read the partition's own drop and its power from its sign-off report
+# Arguments: report path. Sets $partition_drop_percent and
+# $partition_signoff_mw, or returns 1 with the reason in $reason.
+read_partition_signoff() {
+    local figures
+    reason=""
+    if [ ! -s "$1" ]; then
+        reason="the partition's sign-off report $1 is missing or empty"
+        return 1
+    fi
+    if ! figures="$(python3 - "$1" 2>&1 <<'EOF'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+checks = report.get("checks", {})
+for check in ("ir", "power"):
+    if checks.get(check, {}).get("status") != "pass":
+        sys.exit(f"the {check} check of {sys.argv[1]} did not pass")
+figures = report.get("figures", {})
+missing = [name for name in ("ir_drop_pct", "power_mw") if not isinstance(figures.get(name), (int, float))]
+if missing:
+    sys.exit(f"{sys.argv[1]} has no figure {', '.join(missing)}")
+print(figures["ir_drop_pct"], figures["power_mw"])
+EOF
+    )"; then
+        reason="$(echo "$figures" | tail -n 1)"
+        return 1
+    fi
+    read -r partition_drop_percent partition_signoff_mw <<< "$figures"
+    echo "ir: partition's sign-off: drop ${partition_drop_percent}% at ${partition_signoff_mw} mW, from $1"
+}
+
+# Check that a missing partition report stops the estimate
+if [ "$mode" = --fault ]; then
+    if read_partition_signoff "$work_root/no_report.json"; then
+        fail "the estimate reads a partition report that does not exist"
+    fi
+    echo "ir: fault caught: $reason"
+fi
+read_partition_signoff "$partition_report" || fail "$reason"
 
 # Take the partition's power from the power estimate
 [ -s "$power_summary" ] || fail "$power_summary is missing or empty; run power.sh first"
