@@ -10,6 +10,43 @@ source flow/dst_engine/summary.tcl
 source flow/dst_engine/edge_diodes.tcl
 set_thread_count $route_threads
 
+# Move each input pin's own diode back onto the pin's net
+# Port buffering and hold repair leave the diode beside a pin on the internal
+# side of the new cell, and the copy that guard_inputs then joins to the pin's
+# net is legalized 40 to 100 um away. The copies on the pin's net are only
+# disconnected here and destroyed once eco_round returns, because eco_round
+# resets the status of every cell it held after the repair, and that write
+# to a destroyed instance corrupts the block's instance table, so that
+# filler_placement never returns. Returns the count moved.
+proc rejoin_input_diodes {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    set moved 0
+    foreach bterm [guarded_inputs] {
+        set net [$bterm getNet]
+        set name input_diode[$bterm getId]
+        set diode [$block findInst $name]
+        if {$diode eq "NULL"} {
+            error "eco: $name beside [$bterm getName] is not in the layout"
+        }
+        set anode [$diode findITerm A]
+        if {[$anode getNet] ne "NULL" && [[$anode getNet] getName] eq [$net getName]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getMaster] eq $master && [string match ${name}_* [$inst getName]]} {
+                $iterm disconnect
+                lappend ::far_copies [$inst getName]
+            }
+        }
+        $anode disconnect
+        $anode connect $net
+        incr moved
+    }
+    return $moved
+}
+
 # Take the pass's repair, its input stage, the stage whose extracted wires it
 # reads, and its output stage
 # A full repair buffers and sizes for slew, load and hold, and a sizing
@@ -60,9 +97,18 @@ append repair {
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use $hold_delay_cells
+    set rejoined [rejoin_input_diodes]
+    puts "eco: $rejoined input diodes moved back onto their pins' nets, [llength $far_copies] far copies disconnected"
     puts "eco: [guard_inputs] diodes added at the input pins"
 }
+set far_copies {}
 lassign [eco_round $repair $build_dir/reports/$output] rerouted violations antenna_rounds antenna_count
+
+# Remove the disconnected copies
+foreach name $far_copies {
+    odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+}
+puts "eco: [llength $far_copies] far diode copies removed"
 
 # Fill, and write the layout before extraction, which drops the router's patches
 filler_placement $fill_cells
@@ -100,6 +146,8 @@ puts $record [format "%-34s %9d %9d" "pins over their slew limit" $slews_before 
 puts $record [format "%-34s %9d %9d" "pins over their load limit" $loads_before $loads]
 puts $record [format "%-34s %9.3f %9.3f" "worst hold slack (ns)" $hold_before $hold]
 puts $record ""
+puts $record [format "%-34s %9d" "input diodes moved onto pin nets" $rejoined]
+puts $record [format "%-34s %9d" "far diode copies removed" [llength $far_copies]]
 puts $record [format "%-34s %9d" "nets routed again" $rerouted]
 puts $record [format "%-34s %9d" "router violations" $violations]
 puts $record [format "%-34s %9d" "antenna rounds" $antenna_rounds]
