@@ -125,9 +125,9 @@ reason = "a loss of lock resets the core side and the PLL side of the clock sele
 
 [[crossing]]
 scheme = "other"
-from = ["u_clocks.u_mux.pll_enable_reg"]
+from = ["SDATA"]
 to = ["u_decode.u_engine.scan_in"]
-reason = "a scan link, from chain 1's last chip flop into the partition's chain; SCAN_EN holds the partition's scan flops on their data inputs in the functional mode, so scan_in is never read there"
+reason = "the scan links from SDATA[3:0] into the partition's chains; SCAN_EN holds the partition's scan flops on their data inputs in the functional mode, so scan_in is never read there"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -161,9 +161,9 @@ reason = "in test mode RST_N drives every reset directly and is held high throug
 
 # Scan is stitched after placement
 [[inserted]]
-hold = { SCAN_EN = 0 }
+hold = { SCAN_EN = 0, TEST_MODE = 0 }
 stage = "layout"
-reason = "scan flops replace the flops at the floorplan and the four chains are stitched after placement, each from the partition's scan_out, which the RTL feeds from SDATA, through the chip's flops to the DSD select, whose input the stitching takes off scan_out"
+reason = "scan flops replace the flops at the floorplan and the four chains are stitched after placement, each from the partition's scan_out, which the RTL feeds from SDATA, through the chip's flops to the DSD select, whose input the stitching takes off scan_out; the functional mode holds TEST_MODE low, which turns the select to the decoded channels"
 
 # The floorplan check fails on settings that put a macro in the PLL keep-out
 [[fault]]

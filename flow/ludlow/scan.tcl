@@ -160,13 +160,22 @@ if {$first != [llength $core]} {
     error "scan: [expr {[llength $core] - $first}] core flops left out of the chains"
 }
 
-# Keep a synchronizer's first stage off the end of each chain
+# End each chain on a rising-edge flop that is no synchronizer's first stage
+# The last flop drives a DSD pad, whose 4.6 ns into the board load does not
+# fit in the half scan period left after a falling edge (-3.8 ns at the slow
+# corner in the chip build of commit 506593b). The last such flop moves
+# behind the falling-edge ones.
 set chains [lmap order $chains {
-    if {[string match *meta_reg [plain_name [lindex $order end 0]]]} {
-        list {*}[lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]
-    } else {
-        set order
+    for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
+        lassign [lindex $order $at] inst edge
+        if {$edge eq "rise" && ![string match *meta_reg [plain_name $inst]]} {
+            break
+        }
     }
+    if {$at < 0} {
+        error "scan: a chain has no rising-edge flop to end on"
+    }
+    list {*}[lreplace $order $at $at] [lindex $order $at]
 }]
 
 # Find the scan enable and the partition
