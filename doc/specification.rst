@@ -487,8 +487,10 @@ enable and REFCLK as the shift clock at 20 MHz. Each chain passes from its
 SDATA pad straight into the partition, which the RTL joins to the pad, then
 through the chip's flops, and ends at the DSD select (a standard cell, which
 TEST_MODE switches to the chain). The partition declares scan_in[3:0],
-scan_out[3:0], scan_en and test_mode in its RTL. No chain ends on a
-synchronizer's first stage. Clock gates (sg13g2_slgcp_1) take SCAN_EN on their
+scan_out[3:0], scan_en and test_mode in its RTL. Falling-edge registers come
+last in each domain, but every chain ends on a rising-edge register that is
+no synchronizer's first stage, because the DSD pad's delay into the board
+load does not fit in half a scan period. Clock gates (sg13g2_slgcp_1) take SCAN_EN on their
 test enable.
 
 After the partition, chain 0 takes every REFCLK and SCLK register, then core

@@ -381,23 +381,36 @@ and legalization moves it away: in the release build all 288 pins' diodes
 are copies, 284 of them more than 15 um from their pins and up to 102 um.
 
 A first ECO pass that moved each pin's own diode back onto the pin's net and
-removed the copies (commit ``547f991``) routed the 596 changed nets with no
-violation and no antenna net, and then stayed over 20 minutes in filler
-placement, inside ``odb::dbHashTable::growTable`` by a backtrace of the
-running process. It was stopped and reverted, and the release build keeps
-the flow of ``68361f8``.
+destroyed the copies (commit ``547f991``) routed the changed nets with no
+violation and no antenna net, and then never left filler placement, inside
+``odb::dbHashTable::growTable``. It was reverted for release 1.0. A fresh
+session hung in the same place on the layout that it had written, so the
+damage was saved with the database. Trials on copies of the release
+database filled in under a second after a reconnect alone, a disconnect
+alone, a destroy alone, or all three. What hung was ``eco_round``: it holds
+the placed cells during the repair and sets their status again afterwards,
+and the copies destroyed inside the repair were among them, so it wrote to
+destroyed instances.
 
-The same move was then measured on a copy of the release database in a
-scratch folder, with the layout streamed without fill. It rerouted 576 nets
-with no violation, one antenna round added 9 diodes (five internal nets had
-lost theirs), and every pin's diode sat within 7.2 um of its pin. Setup at
-the slow corner read +0.171 ns and hold at the fast corner +0.077 ns on the
-unfilled layout's extraction. Streamed into the chip with the release's
-chip layout, the stricter deck no longer marked hold8041, and marked only the
-SRAM gate below at 220.4. Filler placement hung there too, twice, so the
-hang follows the move and the removal of the copies, not the reroute. What
-remains to try is removing the copies ahead of the fill's removal, or leaving
-them in place, and then filling in a fresh session.
+Each ECO pass now moves the own diodes after hold repair, the last step that
+puts a cell on an input net, only disconnects the copies there, and destroys
+them once ``eco_round`` has returned, before fill. In a trial of this ECO
+(commit ``ef76e1f``) on release 1.0's routed stages, the first pass moved 288 diodes and
+removed 288 copies (596 nets routed again, one antenna round with 13
+diodes), and the second moved none:
+
+==============================  ==============  ==============
+figure                          release 1.0     trial
+==============================  ==============  ==============
+setup WNS, slow (ns)            +0.208          +0.222
+hold WNS, fast (ns)             +0.077          +0.077
+largest pin to diode (um)       101.2           7.2
+pins with the diode past 15 um  284             0
+==============================  ==============  ==============
+
+The first pass leaves the 288 sites of the destroyed copies without fill,
+because the filler still sees them as taken. The second pass removes and
+places all fill again and covers them.
 
 Antennas, stricter deck
 ~~~~~~~~~~~~~~~~~~~~~~~
