@@ -183,3 +183,11 @@ reason = "tap_of is a constant function called only to elaborate the tree. At TA
 module = "frame_parser"
 text = ["if ({2'b00, position} < taps)"]
 reason = "decode_path ties taps to 49 and banks_m1 to 6, so position counts 0 to 48 within a chunk and is always below taps"
+
+# The analog pads carry the PLL's supply, which holds no logic value. The
+# kit's model of sg13g2_IOPadAnalog assigns pad and padres to each other, a
+# loop that the gate-level bench cannot build once the layout's netlist joins
+# the pad pin to avdd or avss. The gate-level runs take a model that keeps
+# the pad's ports and drives neither (views/pads/analog_pad_model.sv).
+[sim]
+models = ["views/pads/analog_pad_model.sv"]
