@@ -115,9 +115,107 @@ proc read_parasitics {path} {
 }
 read_parasitics $flat_spef
 
+# Chip nets on the partition's ports, from the chip netlist's instance
+# The flat link has no pin at the partition's edge: each port's chip net runs
+# on into the partition under the chip's name. Returns a dict of port bit
+# names (scan_in[0]) to net names, or stops on a netlist that cannot be read.
+proc partition_port_nets {netlist} {
+    set handle [open $netlist]
+    set text [read $handle]
+    close $handle
+    set instance [string map {. \\.} $::partition_path]
+    if {![regexp "dst_engine \\\\$instance +\\((\[^;\]*)\\);" $text -> ports]} {
+        stop "no instance $::partition_path of dst_engine in $netlist"
+    }
+    set nets [dict create]
+    foreach {-> port expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $ports] {
+        set expression [string trim $expression]
+        if {[string index $expression 0] eq "\{"} {
+            set bits [split [string trim $expression "\{\}"] ,]
+        } else {
+            set bits [list $expression]
+        }
+        set width [llength $bits]
+        set index [expr {$width - 1}]
+        foreach bit $bits {
+            set name [string trim $bit]
+            if {[string index $name 0] eq "\\"} {
+                set name [string range $name 1 end]
+            }
+            set key [expr {$width > 1 ? "$port\[$index\]" : $port}]
+            dict set nets $key $name
+            incr index -1
+        }
+    }
+    return $nets
+}
+
+# The mode's SDC for the flat link
+# A get_pins of partition ports becomes a get_pins of the partition's own
+# cell pins on their chip nets (the loads of an input port, the driver of an
+# output port; an exception through nets crashed OpenSTA here), and a -to of
+# such a variable becomes -through, since the path now goes on to the
+# partition's own registers: a bound to the partition's input pin then holds
+# the path to the register behind it, the stricter reading. A partition pin
+# that maps to no cell pin stops the session, and any name left over gives an
+# STA warning below.
+proc flat_sdc {sdc out} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set nets [partition_port_nets $::chip_netlist]
+    set prefix [string map {. \\.} $::partition_path]
+    set mapped 0
+    set variables {}
+    set lines {}
+    foreach line [split $text "\n"] {
+        set start 0
+        while {[regexp -indices -start $start "\\\[get_pins \\{$prefix/(\[^\}\]+)\\}\\\]" $line whole pattern]} {
+            set port_pattern [string range $line {*}$pattern]
+            set found {}
+            set glob [string map {\[ \\\[ \] \\\]} $port_pattern]
+            dict for {bit net} $nets {
+                if {[string match $glob $bit]} {
+                    lappend found $net
+                }
+            }
+            set pins {}
+            foreach net $found {
+                foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net]] {
+                    if {[string match "$::partition_path/*" [get_full_name $pin]]} {
+                        lappend pins [get_full_name $pin]
+                    }
+                }
+            }
+            if {![llength $found] || ![llength $pins]} {
+                stop "$sdc: the partition pin $::partition_path/$port_pattern is on no chip net"
+            }
+            set replacement "\[get_pins \{[join $pins { }]\}\]"
+            set line [string replace $line {*}$whole $replacement]
+            set start [expr {[lindex $whole 0] + [string length $replacement]}]
+            puts "flat: $::partition_path/$port_pattern taken as the partition's pins on chip nets [join $found {, }]: [join $pins {, }]"
+            incr mapped
+            if {[regexp {^\s*set\s+(\w+)\s} $line -> variable]} {
+                lappend variables $variable
+            }
+        }
+        foreach variable $variables {
+            regsub -all "\\-to \\\$$variable\\M" $line "-through \$$variable" line
+        }
+        lappend lines $line
+    }
+    set handle [open $out w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    return $mapped
+}
+set flat_sdc_file $out_dir/flat_[file tail $sdc]
+record sdc_partition_pins [flat_sdc $sdc $flat_sdc_file]
+
 # Read the constraints as the flow does once the tree is built
 # Any STA warning is a fault, so a name that matches nothing fails the run.
 set ::clock_tree_built 1
+set sdc $flat_sdc_file
 puts "flat: reading $sdc"
 utl::teeStringBegin
 set failed [catch {read_sdc $sdc} message]

@@ -196,6 +196,16 @@ after=$(value $fault_dir/sdc/results.txt sdc_warnings)
 verdict sdc $([ -n "$after" ] && [ "$after" -gt 0 ] && echo 1 || echo 0) \
     "SDC warnings 0 -> ${after:-none}: $(first_fault $fault_dir/sdc/results.txt)"
 
+# SDC naming a partition pin that no chip net reaches
+sdc=$fault_dir/partition_pin/ludlow_func.sdc
+mkdir -p $fault_dir/partition_pin
+cp constraints/ludlow_func.sdc $sdc
+echo 'set_false_path -hold -to [get_pins {u_decode.u_engine/no_such_port}]' >> $sdc
+session flow/check/flat_timing.tcl fault_partition_pin MODE=func CORNER=slow FLAT_SDC=$sdc \
+    FLAT_OUT=$fault_dir/partition_pin
+detail=$(first_fault $fault_dir/partition_pin/results.txt)
+verdict partition_pin $([[ $detail == *"no_such_port is on no chip net"* ]] && echo 1 || echo 0) "${detail:-no fault}"
+
 # Partition netlist with a hold delay cell bypassed
 session tests/flat/hold_probe.tcl fault_hold_probe MODE=func CORNER=fast FLAT_OUT=$fault_dir/hold
 grep "^probe:" $flat/logs/fault_hold_probe.log
