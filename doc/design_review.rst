@@ -158,9 +158,11 @@ Implementation findings
 -----------------------
 
 Rows I1 to I9 come from reading the flow's results against the
-requirements, after the first clean build of both levels. Each names the
-test or run that now covers it. The figures are those of the release build
-in the run records. I2 is open.
+requirements, after the first clean build of both levels, and rows I10 to I15
+from reading release 1.0's sign-off runs and the stricter antenna deck. Each
+names the test or run that now covers it. The figures are those of the
+release 1.1 build (commit ``2d37a59``) in the run records. I2 stays open only
+for the two gates listed there.
 
 .. list-table::
    :header-rows: 1
@@ -193,12 +195,11 @@ in the run records. I2 is open.
        PLL's LOCK. Neither had a diode below the Metal3 that collects the
        charge, and the partition's abstract carries no antenna values.
      - The chip puts a diode beside each gate on LOCK, which cleared it. The
-       partition puts a diode beside each input pin at global placement, but
-       port buffering and hold repair leave it behind a new cell, and the
-       copy on the pin's net lands up to 100 um away. The deck still marks
-       hold8041 on cs_data[6] at 407, and a gate inside an SRAM at 220. Both
-       stay open, with the fix named in the records.
-     - strict antenna deck on the release GDS (chip record, Antennas)
+       partition's ECO now joins each input pin's own diode back onto the
+       pin's net after hold repair (I11). On the release 1.1 GDS the deck
+       marks no gate of the partition's inputs over 220: a hold cell at
+       202.2 and a gate inside an SRAM at 220.4 stay listed.
+     - strict antenna deck on the release 1.1 GDS (chip record, Antennas)
    * - I3
      - low
      - A clock pin slew of 147 ps against 150 behind the delay cells that the
@@ -257,3 +258,65 @@ in the run records. I2 is open.
      - The interface specifies 8 pF on MISO in both modes, and both chip
        constraint files load it so.
      - chip sign-off, electrical
+   * - I10
+     - medium
+     - The chip's equiv and rtl items differed at the partition's four
+       scan_in pins, which the scan stage took off SDATA and put behind the
+       chip's flops, and at the analog pads' pad pins, which the RTL joined
+       to the PLL's AVDD and AVSS, supply pins that a netlist written from
+       the layout leaves out.
+     - Each chain now runs from its SDATA pad into the partition's scan_in
+       on its RTL net, through the partition's 823 flops and out of scan_out
+       through the chip's flops to the DSD select, whose input the
+       functional comparison holds by TEST_MODE low. The RTL leaves the
+       PLL's supply pins and the analog pads' pad pins open, and the
+       floorplan joins them to the avdd and avss supply nets, so the layout
+       and LVS are as before.
+     - chip sign-off, equiv (6 of 6), rtl (6 of 6), crossings and lvs
+   * - I11
+     - high
+     - Under the stricter antenna deck a hold cell on the partition's input
+       cs_data[6] reached 407: hold repair and port buffering put a new gate
+       between each input pin and its diode. Moving the diodes in the ECO
+       cleared it on a copy, but filler placement then did not end.
+     - The ECO joins each pin's own diode back after hold repair, drops the
+       copies that repair disconnected, and removes the destroyed cells only
+       after the last placement, which had re-set the placement status of
+       destroyed cells and hung. In the release 1.1 build it moved 288
+       diodes back and removed 288 copies.
+     - strict antenna deck on the release 1.1 GDS (chip record, Antennas)
+   * - I12
+     - medium
+     - The chip's gate simulation, power and IR items did not run: the
+       kit's model of the analog pad assigns pad and padres to each other,
+       a loop once the layout's netlist joins the pad pin to a net.
+     - The gate-level runs take a model of the analog pad that keeps its
+       ports and drives neither (its [sim] models entry), as the pad
+       carries the PLL's supply, which holds no logic value.
+     - chip sign-off, gatesim (24 of 24), power and ir
+   * - I13
+     - low
+     - The IR-drop estimate added a typed figure for the partition's own
+       drop (0.037% at 31.2 mW) where the partition's sign-off gave 0.071%.
+     - The estimate reads the drop and power from the partition's sign-off
+       report of the same build and fails when the report is missing or its
+       ir check did not pass.
+     - ``tests/power/ir_drop.sh`` and its fault case
+   * - I14
+     - medium
+     - With the chains reordered, chain 1 ended on the clock select's
+       falling-edge register, so its bit reached DSD[1] half a cycle late
+       (shift output setup -3.833 ns at slow on a development build).
+     - Each chain ends on a rising-edge flop that is not a synchronizer's
+       first stage, moved behind the chain's falling-edge flops.
+     - chip sign-off, slack in the shift mode
+   * - I15
+     - low
+     - The flat timing check found no partition pin in the flat link for
+       the SDC's bounds on the scan links into and out of the partition, and
+       timed SDATA into the partition's first scan flops as plain inputs
+       (-6.314 ns).
+     - The flat sessions take each partition pin of the SDC as the
+       partition's own cell pins on its chip net, and a -to of it as
+       -through; a pin on no chip net stops the session.
+     - ``tests/flat/run.sh`` and its partition_pin fault case

@@ -151,9 +151,10 @@ Scan test
 
 Four scan chains run in on SDATA[3:0] and out on DSD[3:0], shifted by REFCLK
 at 20 MHz with SCAN_EN high. Each chain passes from its SDATA pad through the
-partition's flops and then the chip's. In the release build (commit ``68361f8``) chain 0 holds 584
-chip flops and 823 partition flops, and chains 1 to 3 hold 581 and 823. Set up
-the tester as follows:
+partition's flops and then the chip's, and ends on a rising-edge flop. In the
+release 1.1 build (commit ``2d37a59``) chain 0 holds 823 partition flops and
+584 chip flops, and chains 1 to 3 hold 823 and 581. Set up the tester as
+follows:
 
 ==========  ===========================================================================
 Pin         Setting
@@ -198,29 +199,20 @@ The chip's last sign-off run gave SIGNOFF OPEN. Every item that keeps it open
 is listed with its cause and smallest case in ``signoff/pending``, one line an
 item, and that file is the current list. The read-me at the top of the
 repository summarizes the items under What is closed and what is open, and its
-results table names the run that gave each figure. The list holds six items,
-each a fault of the sign-off command rather than of the chip:
+results table names the run that gave each figure. In release 1.1 the list
+holds one item, a fault of the sign-off command rather than of the chip:
 
 ===============  ====================================================  ============================
 Item             Why                                                   In its place
 ===============  ====================================================  ============================
-gate simulation  the command's flattener turns the kit's analog pad    own gate simulation of all
-                 model into a loop, so the bench does not build        bench runs on the final
-                                                                       netlists
-power            follows gate simulation                               own estimate, typical corner
-IR drop          follows power                                         own estimate on VDD, VSS,
-                                                                       AVDD and AVSS
-equivalence,     the macros item compares the partition's scan         every register and output
-RTL comparison   inputs, which the chains rewire, and the analog       proved
-                 pads' pad pins
 routing          the top-layer rule counts the 28 signal ports on the  no signal wire above Metal5
                  bond pads' TopMetal2
 ===============  ====================================================  ============================
 
 Two more things are open outside the sign-off run. A stricter copy of the
 kit's antenna deck, which counts no diode that only a higher metal joins,
-marks two gates in the release GDS while the kit's own deck passes: a delay
-cell on the partition's input cs_data[6] at a ratio of 407, and a gate inside
-one of the partition's coefficient SRAMs at 220, against a limit of 200. The
-PLL's views are the data sheet's, so its duty cycle, jitter and layout are
+marks two gates in the release GDS while the kit's own deck passes: a gate
+inside one of the partition's coefficient SRAMs at a ratio of 220.4, and a
+hold cell on the partition's input tw_data[17] at 202.2, against a limit of
+200 and the 220 that may stand. The PLL's views are the data sheet's, so its duty cycle, jitter and layout are
 checked only as the PLL interface note describes.

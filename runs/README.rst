@@ -6,9 +6,9 @@ the functional constraints, 5% derates and 0.33 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
 flow's sessions after the tree load both corners. Every figure comes from
-the release build, ``make signoff`` run from an empty build folder, whose
-flow stages and sign-off runs ran at commit ``68361f8``
-(``dst_engine/backend.rst`` and ``ludlow/backend.rst``, Release build). The
+the release 1.1 build, ``make signoff`` run in a fresh clone of commit
+``2d37a59`` with an empty build folder (``dst_engine/backend.rst`` and
+``ludlow/backend.rst``, Release 1.1 build). The
 partition's global route is its probe stage on the same placement. The
 chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
 
@@ -65,20 +65,20 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
    * - ``dst_engine``
      - ECO, two passes, extracted
-     - +0.208
+     - +0.222
      - 0
-     - +0.250 (slow), +0.077 (fast)
+     - +0.259 (slow), +0.077 (fast)
      - \-
      - 0 router markers
-     - 412,801
+     - 411,288
    * - ``dst_engine``
      - sign-off (SIGNOFF PASS)
-     - +0.207
+     - +0.225
      - 0
      - +0.077 (fast)
      - \-
      - kit deck: PASS
-     - 412,801
+     - 411,288
    * - ``ludlow``
      - synthesis
      - \-
@@ -86,52 +86,52 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
-     - 181,381 (10,123 cells)
+     - 181,381 (10,119 cells)
    * - ``ludlow``
      - clock tree
-     - +0.420
+     - +0.372
      - 0
-     - +0.159 (slow), +0.051 (fast)
+     - +0.193 (slow), +0.050 (fast)
      - \-
      - \-
      - \-
    * - ``ludlow``
      - global route
-     - +0.332
+     - +0.219
      - 0
-     - +0.247 (slow), +0.129 (fast)
+     - +0.236 (slow), +0.095 (fast)
      - 0
      - \-
      - \-
    * - ``ludlow``
      - detailed route, extracted
-     - -1.746
-     - -22.167
-     - +0.346 (slow), +0.122 (fast)
+     - -1.466
+     - -14.837
+     - +0.357 (slow), +0.117 (fast)
      - \-
      - 0 router markers
      - \-
    * - ``ludlow``
      - ECO, four passes, extracted
-     - +0.072
+     - +0.228
      - 0
-     - +0.346 (slow), +0.088 (fast)
+     - +0.357 (slow), +0.054 (fast)
      - \-
      - 0 router markers
-     - 262,976
+     - 266,127
    * - ``ludlow``
      - sign-off (SIGNOFF OPEN)
-     - +0.072
+     - +0.228
      - 0
-     - +0.088 (fast)
+     - +0.054 (fast)
      - \-
      - kit deck: PASS
-     - 262,976
+     - 266,127
    * - both
      - flat timing
-     - +0.072
+     - +0.228
      - 0
-     - +0.063 (fast)
+     - +0.054 (fast)
      - \-
      - \-
      - \-

@@ -295,8 +295,37 @@ drc, lvs                 kit decks, no marker
 The figures are in ``runs/signoff.csv``. The earlier runs above were on
 databases of earlier, randomized builds.
 
-Release build
--------------
+Release 1.1 build
+-----------------
+
+Release 1.1 ran ``make -j2 signoff`` in a fresh clone of commit ``2d37a59``
+with an empty build folder. Up to the ECO the partition's stages have the
+same inputs as in release 1.0 and give the same figures; the ECO now joins
+each input pin's own diode back onto the pin's net (Input diodes, below).
+The first ECO pass moved 288 diodes and disconnected 288 copies, routing
+added 13 antenna diodes, the copies were removed after the pass, and the
+second pass moved none.
+
+=================  =======  =========  =========  =========  =========
+stage              run (s)  slow WNS   slow hold  fast WNS   fast hold
+=================  =======  =========  =========  =========  =========
+clock tree              23      0.450      0.110      4.176      0.050
+global route            \-      0.515      0.371      4.135      0.132
+detailed route         674      0.332      0.240      4.159      0.040
+ECO pass 1             308      0.213      0.259      4.063      0.077
+ECO pass 2             146      0.222      0.259      4.080      0.077
+sign-off                \-      0.225         \-         \-      0.077
+=================  =======  =========  =========  =========  =========
+
+The detailed-route row is the routing stage's own extraction
+(``runs/dst_engine/route.txt``). Sign-off gave SIGNOFF PASS with 29 checks passing: setup
++0.225 ns at slow, hold +0.077 ns at fast, 31.02 mW over the workload, a
+static drop of 0.072% (0.867 mV), a clock pin slew of 54 ps, port registers
+within 0.326 ns of the mean, 78.0% utilization and 411,288 um2 of cells
+(``runs/signoff.csv``).
+
+Release 1.0 build
+-----------------
 
 The release build ran ``make -j2 signoff`` on an empty build folder. Its
 partition stages through finish ran at commit ``0b33576``, whose inputs to
@@ -412,6 +441,12 @@ The first pass leaves the 288 sites of the destroyed copies without fill,
 because the filler still sees them as taken. The second pass removes and
 places all fill again and covers them.
 
+In the release 1.1 build the ECO did the same (288 moved, 288 copies
+removed, 13 antenna diodes). A one-off query of its final database
+(``6_eco.odb``) finds a diode on each of the 288 input pins' nets (the
+clock's aside), the nearest within 8.6 um of its pin, centre to centre and
+measured along x plus y, and none past 15 um.
+
 Antennas, stricter deck
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -423,5 +458,7 @@ coefficient bank 6 under its address pins A_ADDR[5] and A_BIST_ADDR[5], at
 Metal3 154.8) against the limit of 200, over the 220 that the notes let
 stand. The SRAM's view gives that pin a gate area of 0.201 um2 on Metal2,
 and the router's own antenna check passes the net. Its cause was not traced
-further. The chip's run of the same deck, in the chip's record, adds one
-gate at the partition's edge.
+further. The chip's run of the same deck on the release 1.1 GDS, in the
+chip's record, finds that gate again and one more, hold8490 on the input
+tw_data[17], at 202.2, whose wire reaches the pin's diode only through
+Metal5.

@@ -47,17 +47,28 @@ buffer through a 1 mm wire with a 1.3 ns slew.
 Scan
 ----
 
-The 2,327 chip flops form four chains of 581 to 584, each from its SDATA pad
-into the partition's chain. Chain 0 takes all 110 REFCLK and 48 SCLK flops
-first and then core flops, so the chains cross between domains only at five
-links, into named head flops. The functional constraints bound those links
-like crossings (``constraints/ludlow_func.sdc``, Scan links between domains):
-the cells' scan-input checks carry no condition on SCAN_EN, and without the
-bound the timer timed them across asynchronous clocks, with slack down to
--4.9 ns. Ten flops work on the falling edge and are marked in the chain list.
-The scan enable's fanout of about 2,300 is buffered in this stage with
-SCAN_EN's case analysis left out, which otherwise leaves it a constant and
-unbuffered (62 ns of slew).
+Each of the four chains runs from its SDATA pad into the partition's
+``scan_in``, which stays on its RTL net, through the partition's 823 flops,
+and from ``scan_out`` through the chip's flops to the input of the DSD select
+that the RTL gives that chain. The chip's 2,327 flops form chains of 584,
+581, 581 and 581 (release 1.1 build, ``build/ludlow/scan_chains.txt``). Chain
+0 starts at u_clocks.u_lock_ref_sync.q_reg and holds the REFCLK and SCLK
+flops first, so the chains cross between domains only at named head flops,
+which the functional constraints bound like crossings
+(``constraints/ludlow_func.sdc``, Scan links between domains): the cells'
+scan-input checks carry no condition on SCAN_EN, and without the bound the
+timer timed them across asynchronous clocks. The same constraints bound the
+links from SDATA into ``scan_in`` and from ``scan_out[0]`` into the REFCLK
+flops.
+
+The ten falling-edge flops come last in their chains (nine in chain 0,
+one in chain 1), and behind them each chain ends on a rising-edge flop that
+is not a synchronizer's first stage. In a development build the clock
+select's falling-edge register ended chain 1, so its bit reached DSD[1] half
+a REFCLK cycle late and the shift mode's output setup missed by 3.833 ns at
+the slow corner. The scan enable's fanout of about 2,300 is buffered in this
+stage with SCAN_EN's case analysis left out, which otherwise leaves it a
+constant and unbuffered (62 ns of slew).
 
 Clock trees
 -----------
@@ -301,8 +312,160 @@ around the corners. In a one-off run on the layout of commit ``abfcbc3``,
 fed at the west and east pads alone at their nearest straps, the estimate
 read 13.1 mV on VDD and 12.5 mV on VSS, still within the limit.
 
-Release build
--------------
+Release 1.1 build
+-----------------
+
+Release 1.1 ran ``make -j2 signoff`` in a fresh clone of commit ``2d37a59``
+with an empty build folder, then ``make handoff``. Timing is in ns on the
+functional constraints, with the partition of the same build.
+
+============================  ==========  ==========  ==========  ==========
+stage                         slow WNS    slow hold   fast WNS    fast hold
+============================  ==========  ==========  ==========  ==========
+clock trees                   +0.372      +0.193      +2.841      +0.050
+global route                  +0.219      +0.236      +2.927      +0.095
+detailed route, extracted     -1.466      +0.357      +3.123      +0.117
+ECO functional pass 1         +0.225      +0.357      +3.123      +0.119
+ECO functional pass 2         +0.246      +0.357      +3.123      +0.119
+ECO functional pass 3         +0.228      +0.357      +3.111      +0.054
+sign-off                      +0.228      \-          \-          +0.054
+============================  ==========  ==========  ==========  ==========
+
+The first functional pass alone met setup here (22 buffers in 29 nets), where
+release 1.0 needed two passes; the second added 7 buffers. The third sized
+four sg13g2_buf_1 fanout buffers up to sg13g2_buf_2 for load, and put an
+sg13g2_buf_4 after the TEST_MODE pad, which has no stronger cell. That buffer
+sits on the clock selects' test input, and the clock arrivals moved by up to
+25 ps with it: fast hold went from +0.119 to +0.054 ns, on the path from
+u_decode.u_ring.macro_lanes[5]_reg to a ring SRAM's A_BM[46]. The shift pass
+took shift hold at fast from -0.049 to +0.054 ns with one buffer
+(``runs/ludlow/6_eco_func1.txt`` to ``6_eco_func3.txt``, ``6_eco.txt``).
+
+``signoff run signoff/ludlow.toml --record`` gave SIGNOFF OPEN with 30 checks
+passing and one open, the ``tool:`` row of ``signoff/pending``:
+
+========================  =======  ==========================================
+check                     verdict  figure or what fails
+========================  =======  ==========================================
+slack                     PASS     setup +0.228 ns slow, hold +0.054 ns fast,
+                                   DSD inside its window at every corner
+clocks                    PASS     core port registers within 0.140 ns of the
+                                   mean, shift within 0.971 ns, clock pin slew
+                                   98 ps
+equiv, rtl                PASS     6 of 6 each: no macro input rewired, and
+                                   the analog pins out of the RTL
+crossings                 PASS     16 of 16, with the scan link from SDATA
+                                   into the partition's scan_in
+gatesim                   PASS     24 of 24 on both netlists, with the analog
+                                   pad model
+power                     PASS     84.79 mW over the workload at the typical
+                                   corner, 100% of 47,921 pins annotated
+ir                        PASS     VDD 0.677% (8.13 mV at the partition), VSS
+                                   0.572%, AVDD and AVSS 0.052%, against 2%
+drc, lvs                  PASS     kit decks, no marker; LVS 28 of 28
+levels                    PASS     the partition's run passes on this GDS
+routing                   OPEN     28 ports on TopMetal2 (``tool:``)
+========================  =======  ==========================================
+
+The own checks passed on the same databases: four-state reset simulation,
+scan shift through the four chains of each level, flat timing (setup +0.228,
+hold +0.054 ns, both levels extracted), gate simulation of all 24 bench runs
+on the final netlists, the power estimate (69.25 mW at the typical corner),
+the IR-drop estimate (VDD 0.95%, 1.05% with the partition's own drop read
+from its sign-off report, VSS 0.79%, AVDD and AVSS 0.052% each), utilization
+(51.9% over the L), the floorplan check, the routed-layer check with its
+fault, and the pad-list check.
+
+The tool rows
+~~~~~~~~~~~~~
+
+Release 1.0 left six items open on faults of the command. Three of them,
+gatesim, power and ir, came from one cause: the netlist written from the
+database joins each analog pad's ``pad`` pin to avdd or avss, and the kit's
+model of sg13g2_IOPadAnalog assigns pad and padres to each other, which the
+flattener turns into ``assign n = n``. The gate-level runs now take a model
+of the pad that keeps its ports and drives neither
+(``views/pads/analog_pad_model.sv``, under ``[sim] models``). On the chip's
+synthesized netlist with the four pad pins joined to two nets, the kit's
+model stopped the bench at the same line (``flat.sv:14360``) as before and
+the project's model built it and passed all twelve runs; in the release 1.1
+run the final item passes too, and the three rows are gone. equiv and rtl
+pass since the scan and RTL changes above. The routing row stays as in
+release 1.0: the help says of ``[routing]`` that ports count too, and this
+die's signal ports are its bond pads on TopMetal2. Sign-off's own wire
+lengths give 0 um on TopMetal1 and TopMetal2.
+
+Worst functional paths and path sizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path at the slow corner still starts at the ring's fetch
+position register and ends in the coded-stream fetch's cs_data registers
+(u_decode.u_ring.u_fetch_reader.position[0]_reg to
+u_decode.u_fetch.cs_data[7]_reg, +0.228 ns). The third functional pass now
+runs the partition's path sizing with a positive threshold: it sizes up each
+driver over 0.5 ns of slew on a path under 0.2 ns of setup slack
+(``::eco_path_slack`` in ``flow/ludlow/config.tcl``).
+
+=====================================  ==========  ==========  =======
+run                                    slow WNS    fast hold   drivers
+=====================================  ==========  ==========  =======
+development build, release 1.0's       +0.070 to   +0.120 to   8
+partition, before and after the pass   +0.325      +0.070
+release 1.1 build, before and after    +0.246 to   +0.119 to   0
+the third pass                         +0.228      +0.054
+=====================================  ==========  ==========  =======
+
+In the release build no path was under 0.2 ns when the third pass began, so
+the sizing found nothing to do, and the pass's figures come from its slew
+and load repair above. The sizing stays in the flow: on the development
+build it moved WNS by 0.255 ns for 0.05 ns of fast hold, with hold still met.
+
+Scan links into the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The links from SDATA into the partition's first scan flops are timed by
+sign-off at the partition's ``scan_in`` pins, and across both levels by the
+flat sessions. A one-off report in the flat shift sessions of the release
+build (``report_checks -from SDATA* -through`` the partition's cells on the
+four ``scan_in`` nets) gives, in ns (``runs/ludlow/scan_links.txt``):
+
+======  ==========  ==========  ==========================================
+corner  setup       hold        worst endpoint (setup; hold)
+======  ==========  ==========  ==========================================
+slow    +28.63      +1.03       histories.channel[3].history[65]_reg;
+                                table_fifo.entries[377]_reg
+fast    +29.47      +1.39       the same two
+======  ==========  ==========  ==========================================
+
+Antennas, stricter deck
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stricter copy of the kit's antenna deck (the recipe of the tool notes
+for IHP) ran once on the release 1.1 chip GDS (``build/ludlow/6_eco.gds``)
+and marked two gates, each at its cumulative ratio against the limit of 200:
+
+===============================  ==============================================  ==========
+place (um)                       gate and net                                    ratio
+===============================  ==============================================  ==========
+(1455.3, 1131.4 and 1133.4),     partition: hold8490/A (sg13g2_dlygate4sd3_1)    202.2
+chip                             on its input tw_data[17]; Metal3 92.6 and
+                                 Metal4 102.9
+(606.6, 398.0 and 399.6),        inside the SRAM of coefficient bank 6, under    220.4
+partition                        A_ADDR[5] and A_BIST_ADDR[5]; Metal2 64.7 and
+                                 Metal3 154.8
+===============================  ==============================================  ==========
+
+Release 1.0's 407.1 on hold8041 (cs_data[6]) is gone with the pin diodes
+moved back (the partition's record, Input diodes). On tw_data[17] the pin's
+own diode sits 7 um from the pin, but the router takes the net from there up
+to Metal5, 65 um east, and down again through Metal4 and Metal3 to the gate,
+so the gate's 50 um of Metal3 and 56 um of Metal4 meet the diode only at
+Metal5 (a one-off query of the net's wire in the partition's database). Both
+figures are within the 220 that the tool notes let stand, and both stay
+listed.
+
+Release 1.0 build
+-----------------
 
 The release build ran ``make -j2 signoff`` on an empty build folder. The
 chip's stages from the floorplan on, both sign-off runs and the own checks
@@ -361,8 +524,8 @@ the IR-drop estimate (VDD 0.95%, 1.00% with the partition's own drop, VSS
 floorplan check, the routed-layer check with its fault, and the pad-list
 check.
 
-The tool rows
-~~~~~~~~~~~~~
+The tool rows (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The command's six open items read as before with signoff 1.6d. For the
 analog pads, the netlist that OpenROAD writes from the final database
@@ -375,8 +538,8 @@ the pads to the PLL whatever the RTL says. Leaving the pads unconnected in
 the RTL and joining them by global connection would give the same database,
 and was not built.
 
-Worst functional paths
-~~~~~~~~~~~~~~~~~~~~~~
+Worst functional paths (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The five worst setup paths at the slow corner all start at the ring's fetch
 position register and end in the coded-stream fetch's gather and cs_data
@@ -395,8 +558,8 @@ pass now does for paths that miss setup, would move it, with a positive
 slack threshold since the path meets timing. The chip's ECO does not size
 for setup, and this was not tried.
 
-Antennas, stricter deck
-~~~~~~~~~~~~~~~~~~~~~~~
+Antennas, stricter deck (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stricter copy of the kit's antenna deck ran once on the release GDS
 (about 25 minutes) and marked two gates:
