@@ -122,8 +122,8 @@ It runs the model's self-checks, the unit benches, the four-state reset
 simulation, the testbench, mutants and coverage under `signoff run --only`,
 and both levels' flows through placement with their checks and `signoff run
 --early`, and ends with `ci: N passed, M failed`. A check that leaves no
-verdict counts as failed. A fresh clone of commit `1253afe` with an empty
-HOME gave `ci: 15 passed, 0 failed` in 885 s.
+verdict counts as failed. A fresh clone of commit `76fcf12` with an empty
+HOME gave `ci: 15 passed, 0 failed` in 541 s.
 
 Each flow stage is a make target that is redone only when the content of its
 inputs changes (`make help` lists them). The main targets are:
