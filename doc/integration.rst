@@ -214,5 +214,6 @@ kit's antenna deck, which counts no diode that only a higher metal joins,
 marks two gates in the release GDS while the kit's own deck passes: a gate
 inside one of the partition's coefficient SRAMs at a ratio of 220.4, and a
 hold cell on the partition's input tw_data[17] at 202.2, against a limit of
-200 and the 220 that may stand. The PLL's views are the data sheet's, so its duty cycle, jitter and layout are
+200; the tool notes let up to 220 stand, which the SRAM's gate exceeds by
+0.4. The PLL's views are the data sheet's, so its duty cycle, jitter and layout are
 checked only as the PLL interface note describes.

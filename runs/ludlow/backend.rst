@@ -460,9 +460,10 @@ moved back (the partition's record, Input diodes). On tw_data[17] the pin's
 own diode sits 7 um from the pin, but the router takes the net from there up
 to Metal5, 65 um east, and down again through Metal4 and Metal3 to the gate,
 so the gate's 50 um of Metal3 and 56 um of Metal4 meet the diode only at
-Metal5 (a one-off query of the net's wire in the partition's database). Both
-figures are within the 220 that the tool notes let stand, and both stay
-listed.
+Metal5 (a one-off query of the net's wire in the partition's database). The
+202.2 is within the 220 that the tool notes let stand against the limit of
+200; the SRAM's 220.4 is 0.4 over it, on a gate inside the kit's macro. Both
+stay listed.
 
 Release 1.0 build
 -----------------

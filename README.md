@@ -71,7 +71,7 @@ and the stage records in `runs/` (`runs/README.rst` holds the table of runs).
 | Static IR drop | 2% chip, 1% partition, 3% AVDD | chip 0.677% (8.1 mV), partition 0.072% (sign-off); own estimate at the typical corner VDD 0.95% (1.05% with the partition's own), AVDD and AVSS 0.052% | sign-off, `tests/power` |
 | Power | | chip 84.8 mW over the workload, of which pads 33.8 mW and macros with the partition 38.0 mW; partition 31.0 mW (sign-off, typical corner); own estimate 69.2 mW in a full-rate decode window, pads at their own pins only | as above |
 | DRC, LVS | no marker | both levels pass the kit's decks | sign-off |
-| Antennas | ratio 200 | both levels pass the kit's deck in sign-off; a stricter copy marks two gates, at 220.4 (inside an SRAM) and 202.2, none over the 220 that may stand | `runs/ludlow/backend.rst` |
+| Antennas | ratio 200 | both levels pass the kit's deck in sign-off; a stricter copy marks two gates over 200: 220.4 inside an SRAM's own layout, 0.4 over the 220 that the tool notes let stand, and 202.2 on a partition input | `runs/ludlow/backend.rst` |
 | Scan | four chains, 20 MHz | partition 4 x 823 flops, chip 581 to 584 flops a chain behind them; shift simulation passes on both final netlists | `tests/scan` |
 | Coverage | 90% of lines and branches | chip 99.9% and 99.3%, partition 100% and 100% | sign-off |
 | Mutants | 85% of all, 70% of control | chip 29 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | sign-off, `tb/README.rst` |
@@ -101,8 +101,11 @@ in the release GDS while the kit's own deck passes. A gate inside the SRAM of
 coefficient bank 6 reaches 220.4 (Metal2 and Metal3 inside the partition),
 and a hold cell on the partition's input `tw_data[17]` reaches 202.2 (its
 Metal3 and Metal4 wire meets the pin's diode only through a Metal5 hop of
-the router). Both are within the 220 that may stand against the limit of
-200, and stay listed (`runs/ludlow/backend.rst`, Antennas, stricter deck).
+the router). The hold cell is within the 220 that the tool notes let stand
+against the limit of 200. The SRAM's gate is 0.4 over it, inside the kit's
+macro; the router's own antenna check passes its net, its cause was not
+traced further, and it stands as in release 1.0. Both stay listed (`runs/ludlow/backend.rst`, Antennas,
+stricter deck).
 
 The PLL's views come from its data sheet figures, so its timing, duty cycle,
 jitter and layout rest on them (`doc/pll.rst`).
