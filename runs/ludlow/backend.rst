@@ -462,8 +462,15 @@ to Metal5, 65 um east, and down again through Metal4 and Metal3 to the gate,
 so the gate's 50 um of Metal3 and 56 um of Metal4 meet the diode only at
 Metal5 (a one-off query of the net's wire in the partition's database). The
 202.2 is within the 220 that the tool notes let stand against the limit of
-200; the SRAM's 220.4 is 0.4 over it, on a gate inside the kit's macro. Both
-stay listed.
+200; the SRAM's 220.4 is 0.4 over it, on a gate inside the kit's macro. Its
+two nets (A_ADDR[5] and A_BIST_ADDR[5] of coefficient bank 6) carry 10.3 and
+9.3 um of routed Metal3 outside the macro before they rise to Metal4, where
+the deck finds a diode on them (no ratio from Metal4 up). At the view's gate
+area of 0.201 um2 a Metal3 ratio of 154.8 would take about 150 um of 0.2 um
+wire, so most of it lies inside the macro, between its pins and the gate (an
+estimate from wire lengths, not a reading of the macro's layout). A diode
+joined below Metal4 at those two pins would be the next step. Both stay
+listed.
 
 Release 1.0 build
 -----------------
