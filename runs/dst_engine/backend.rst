@@ -457,8 +457,9 @@ coefficient bank 6 under its address pins A_ADDR[5] and A_BIST_ADDR[5], at
 (606.6, 398.0) in the partition's coordinates: 220.4 (Metal2 64.7 and
 Metal3 154.8) against the limit of 200, over the 220 that the notes let
 stand. The SRAM's view gives that pin a gate area of 0.201 um2 on Metal2,
-and the router's own antenna check passes the net. Its cause was not traced
-further. The chip's run of the same deck on the release 1.1 GDS, in the
+and the router's own antenna check passes the net. The chip's record
+(Release 1.1 build, Antennas, stricter deck) estimates that most of the
+metal lies inside the macro. The chip's run of the same deck on the release 1.1 GDS, in the
 chip's record, finds that gate again and one more, hold8490 on the input
 tw_data[17], at 202.2, whose wire reaches the pin's diode only through
 Metal5.

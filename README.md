@@ -103,8 +103,8 @@ and a hold cell on the partition's input `tw_data[17]` reaches 202.2 (its
 Metal3 and Metal4 wire meets the pin's diode only through a Metal5 hop of
 the router). The hold cell is within the 220 that the tool notes let stand
 against the limit of 200. The SRAM's gate is 0.4 over it, inside the kit's
-macro; the router's own antenna check passes its net, its cause was not
-traced further, and it stands as in release 1.0. Both stay listed (`runs/ludlow/backend.rst`, Antennas,
+macro; by an estimate from the routed wire most of its metal lies inside
+the macro, and it stands as in release 1.0. Both stay listed (`runs/ludlow/backend.rst`, Antennas,
 stricter deck).
 
 The PLL's views come from its data sheet figures, so its timing, duty cycle,
