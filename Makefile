@@ -275,6 +275,7 @@ ci: ci-engine
 # Chip
 
 -include flow/ludlow/ludlow.mk
+-include flow/eco1/eco1.mk
 -include flow/handoff.mk
 
 # ---------------------------------------------------------------------------

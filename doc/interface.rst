@@ -92,7 +92,13 @@ Address  Name           Access  Reset    Contents
 0x08     DECODE_CYCLES  R       0        snapshot bits 7:0, bits 31:24 at 0x0B
 0x0C     DECODED_BITS   R       0        snapshot bits 7:0, bits 31:24 at 0x0F
 0x10     OUT_START      R/W     0x10     output start level in units of 64 samples
+0x11     LINE_MAP0      R/W     0x10     [2:0] channel on DSD[0], [6:4] channel on DSD[1]
+0x12     LINE_MAP1      R/W     0x32     [2:0] channel on DSD[2], [6:4] channel on DSD[3]
+0x13     LINE_MAP2      R/W     0x54     [2:0] channel on DSD[4], [6:4] channel on DSD[5]
 =======  =============  ======  =======  =================================================
+
+LINE_MAP0 to LINE_MAP2 exist from release 1.2, which is release 1.1 with
+ECO 1. In release 1.1 their addresses are unlisted.
 
 CONTROL
 ~~~~~~~
@@ -164,6 +170,37 @@ The serializer starts once the bit buffer holds OUT_START x 64 samples, or is
 full. A value of 0 starts it at the first sample, and values above 160 are taken
 as 160. The register reads back as written.
 
+LINE_MAP
+~~~~~~~~
+
+The three LINE_MAP registers choose the channel that each DSD line carries. A
+field of 0 to 5 puts that channel on the line, and several lines may carry the
+same channel. A field of 6 or 7 puts the silence pattern on the line, in the
+phase that the serializer uses for underflow silence (specification, DSD
+serializer). Bits 3 and 7 read 0 and ignore writes. The reset values put
+channel c on line c, as in release 1.1.
+
+Writes to LINE_MAP0 and LINE_MAP1 are only held. A write to LINE_MAP2 makes
+the map pending, and the serializer applies the values that all three
+registers hold at its next sample load, all six lines together. The sample
+load is the core cycle at the end of each DSDCLK period while the serializer
+runs. It puts the next sample, or the underflow silence, on the lines, so no
+line changes inside a DSDCLK period. The sample that the load puts on the lines
+is the first one to use the new map. While the serializer is stopped there is
+no load, and a pending map applies to sample 0 of the next start. A read
+returns the last value written, whether or not it has been applied.
+
+The held values, the pending flag and the applied map are reset by RST_N and
+by a loss of lock, like OUT_START. A loss of lock can corrupt a write in
+flight, because the forced clock switch may cut a PLL pulse short, so the map
+returns to the reset order then. A SOFT_RESET OUTPUT keeps all three: the
+serializer restarts with the map that was applied, and a map still pending
+applies at the first load after the restart.
+
+The map changes only what the lines carry while a sample plays. Underflow
+silence goes on every line whatever the map, and every line is low while the
+serializer is stopped.
+
 Requests that meet
 ------------------
 
@@ -180,6 +217,13 @@ bit buffer: sample write, serializer read    the write first; the serializer rea
 register: SPI write, hardware event          the event wins for IRQ_STATUS bits and for RUN
                                              and CLK_SEL clearing; otherwise the write
 counters: SNAPSHOT write, count              the snapshot holds the count before the cycle
+line map: LINE_MAP2 write, sample load       a write that completes in the core cycle of a
+                                             load applies at the following load; the load
+                                             in that cycle uses the map from before the
+                                             write
+line map: LINE_MAP0 or LINE_MAP1 write,      with a map pending, the load applies the value
+sample load                                  from before the write; the new value is held
+                                             until the next LINE_MAP2 write
 ===========================================  ==================================================
 
 Where requests do not share a resource, their order is free.

@@ -308,8 +308,9 @@ DSD serializer
 ~~~~~~~~~~~~~~
 
 DSDCLK is the core clock divided by 32 (2.8224 MHz). DSD[5:0] change on the
-falling edge of DSDCLK and are sampled by the DAC on its rising edge, and line
-c carries channel c. Output starts when RUN is set and the bit buffer holds
+falling edge of DSDCLK and are sampled by the DAC on its rising edge. Line c
+carries the channel that the LINE_MAP registers give it, channel c after
+reset (interface, LINE_MAP). Output starts when RUN is set and the bit buffer holds
 OUT_START x 64 samples, or is full. Until then DSDCLK and every DSD line are low. From the
 start DSDCLK runs without a break, and the first rising edge carries sample 0.
 When the buffer is empty the serializer sends the silence pattern on every
@@ -318,6 +319,17 @@ UNDERFLOW. RUN falling stops DSDCLK at the end of the current period, within
 32 core cycles, and an output reset stops it at once. The lines then go low.
 When RUN falls because CLK_SEL is cleared, the period in progress may end on
 REFCLK, so the last DSDCLK period can last up to four times the normal one.
+
+The serializer applies a new line map at a sample load, the core cycle that
+ends a DSDCLK period, so every line changes on the same falling edge of
+DSDCLK. A line mapped to 6 or 7 carries the silence pattern in the phase of
+underflow silence, bit 7 - (p mod 8) in period p counted from the start. The
+silent slots of the bit buffer count samples instead. The two phases agree
+from an OUTPUT reset or RST_N through the first start until the first
+underflow or stop. After that they may differ, because the period count
+restarts at every start and advances in underflow periods, while the sample
+count does neither. The line map is in release 1.2, which is release 1.1
+with ECO 1.
 
 Memories
 --------

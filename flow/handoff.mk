@@ -16,10 +16,10 @@ copy_to_handoff = @mkdir -p $(@D) && cp $< $@ && echo "handoff: $@ copied from $
 # Sign-off takes hours and runs outside make's stages, so these rules only
 # name the target that makes them.
 $(SIGNOFF_OUT)/%.spef:
-	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine or signoff-chip)"; exit 1
+	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine, signoff-chip or signoff-eco1)"; exit 1
 
 $(SIGNOFF_OUT)/%/report.json:
-	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine or signoff-chip)"; exit 1
+	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine, signoff-chip or signoff-eco1)"; exit 1
 
 # ---------------------------------------------------------------------------
 # Partition
@@ -74,20 +74,20 @@ CHIP_HANDOFF_LIBS := $(foreach corner,slow typ fast,$(CHIP_HANDOFF)/$(CHIP_TOP)_
 CHIP_HANDOFF_NETLISTS := $(CHIP_HANDOFF)/$(CHIP_TOP).v $(CHIP_HANDOFF)/$(CHIP_TOP)_pg.v
 CHIP_HANDOFF_SPEF := $(foreach corner,$(SIGNOFF_CORNERS),$(CHIP_HANDOFF)/$(CHIP_TOP)_$(corner).spef)
 CHIP_HANDOFF_SDC := $(foreach mode,func shift,$(CHIP_HANDOFF)/$(CHIP_TOP)_$(mode).sdc)
-CHIP_HANDOFF_ENV := $(CHIP_ENV) HANDOFF_DIR=$(CHIP_HANDOFF)
+CHIP_HANDOFF_ENV := $(CHIP_ENV) LEVEL_CONFIG=$(HANDOFF_CHIP_CONFIG) HANDOFF_DIR=$(CHIP_HANDOFF)
 
 # Inputs of the sessions that time the chip
-CHIP_HANDOFF_VIEWS := $(CHIP_BUILD)/6_eco.odb $(CHIP_HANDOFF_SPEF) $(PARTITION_VIEWS) $(CHIP_PLL) \
-	$(CHIP_CONFIG) flow/handoff/views.tcl flow/common/platform.tcl /opt/signoff/sdc.tcl
+CHIP_HANDOFF_VIEWS := $(HANDOFF_CHIP_BUILD)/6_eco.odb $(CHIP_HANDOFF_SPEF) $(PARTITION_VIEWS) $(CHIP_PLL) \
+	$(HANDOFF_CHIP_CONFIG) flow/handoff/views.tcl flow/common/platform.tcl /opt/signoff/sdc.tcl
 
 # Copy the layout with the partition merged, seal ring and fill
-$(CHIP_HANDOFF)/$(CHIP_TOP).gds: $(CHIP_BUILD)/6_eco.gds
+$(CHIP_HANDOFF)/$(CHIP_TOP).gds: $(HANDOFF_CHIP_BUILD)/6_eco.gds
 	$(copy_to_handoff)
 
 # Write the netlists, and the abstract from the final database
-$(HANDOFF)/stamps/chip_netlist: $(CHIP_BUILD)/6_eco.odb FORCE
-	@$(STAMP) $@ --config $(CHIP_CONFIG) top fill_cells \
-		-- $(CHIP_BUILD)/6_eco.odb flow/handoff/netlist.tcl flow/common/platform.tcl
+$(HANDOFF)/stamps/chip_netlist: $(HANDOFF_CHIP_BUILD)/6_eco.odb FORCE
+	@$(STAMP) $@ --config $(HANDOFF_CHIP_CONFIG) top fill_cells \
+		-- $(HANDOFF_CHIP_BUILD)/6_eco.odb flow/handoff/netlist.tcl flow/common/platform.tcl
 
 $(CHIP_HANDOFF)/$(CHIP_TOP).v: $(HANDOFF)/stamps/chip_netlist
 	$(call run_logged,$(CHIP_HANDOFF_ENV) HANDOFF_LEF=$(CHIP_HANDOFF)/$(CHIP_TOP).lef \
@@ -97,14 +97,14 @@ $(CHIP_HANDOFF)/$(CHIP_TOP)_pg.v $(CHIP_HANDOFF)/$(CHIP_TOP).lef: $(CHIP_HANDOFF
 	@test -f $@
 
 # Copy each corner's parasitics from a sign-off run on this database
-$(CHIP_HANDOFF)/$(CHIP_TOP)_%.spef: $(SIGNOFF_OUT)/$(CHIP_TOP)/parasitics/%.spef \
-		$(SIGNOFF_OUT)/$(CHIP_TOP)/report.json $(CHIP_BUILD)/6_eco.odb flow/handoff/parasitics.py
-	$(PYTHON) flow/handoff/parasitics.py --report $(SIGNOFF_OUT)/$(CHIP_TOP)/report.json \
-		--database $(CHIP_BUILD)/6_eco.odb --design $(CHIP_TOP) $< $@
+$(CHIP_HANDOFF)/$(CHIP_TOP)_%.spef: $(SIGNOFF_OUT)/$(HANDOFF_CHIP_SIGNOFF)/parasitics/%.spef \
+		$(SIGNOFF_OUT)/$(HANDOFF_CHIP_SIGNOFF)/report.json $(HANDOFF_CHIP_BUILD)/6_eco.odb flow/handoff/parasitics.py
+	$(PYTHON) flow/handoff/parasitics.py --report $(SIGNOFF_OUT)/$(HANDOFF_CHIP_SIGNOFF)/report.json \
+		--database $(HANDOFF_CHIP_BUILD)/6_eco.odb --design $(CHIP_TOP) $< $@
 
 # Write the timing models, one corner a session
 $(HANDOFF)/stamps/chip_model_%: $(CHIP_HANDOFF_VIEWS) FORCE
-	@$(STAMP) $@ --config $(CHIP_CONFIG) top sdc_func \
+	@$(STAMP) $@ --config $(HANDOFF_CHIP_CONFIG) top sdc_func \
 		-- $(CHIP_HANDOFF_VIEWS) constraints/$(CHIP_TOP)_func.sdc flow/handoff/timing_model.tcl
 
 $(CHIP_HANDOFF)/$(CHIP_TOP)_%.lib: $(HANDOFF)/stamps/chip_model_%
@@ -113,7 +113,7 @@ $(CHIP_HANDOFF)/$(CHIP_TOP)_%.lib: $(HANDOFF)/stamps/chip_model_%
 
 # Write each mode's constraints with every name resolved
 $(HANDOFF)/stamps/chip_sdc_%: $(CHIP_HANDOFF_VIEWS) FORCE
-	@$(STAMP) $@ --config $(CHIP_CONFIG) top \
+	@$(STAMP) $@ --config $(HANDOFF_CHIP_CONFIG) top \
 		-- $(CHIP_HANDOFF_VIEWS) constraints/$(CHIP_TOP)_$*.sdc flow/handoff/sdc.tcl
 
 $(CHIP_HANDOFF)/$(CHIP_TOP)_%.sdc: $(HANDOFF)/stamps/chip_sdc_%
@@ -142,18 +142,18 @@ HANDOFF_FILES := $(ENGINE_HANDOFF)/$(ENGINE_TOP).gds $(ENGINE_HANDOFF)/$(ENGINE_
 # List every file with the make target and the script that made it
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py
 	$(PYTHON) flow/handoff/manifest.py $@ --root $(HANDOFF) \
-		--database $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb \
-		--signoff $(SIGNOFF_OUT)/$(ENGINE_TOP)/report.json $(SIGNOFF_OUT)/$(CHIP_TOP)/report.json \
+		--database $(ENGINE_BUILD)/6_eco.odb $(HANDOFF_CHIP_BUILD)/6_eco.odb \
+		--signoff $(SIGNOFF_OUT)/$(ENGINE_TOP)/report.json $(SIGNOFF_OUT)/$(HANDOFF_CHIP_SIGNOFF)/report.json \
 		--group engine-gds flow/dst_engine/stream.py $(ENGINE_HANDOFF)/$(ENGINE_TOP).gds \
 		--group engine-eco flow/dst_engine/views.tcl $(ENGINE_HANDOFF)/$(ENGINE_TOP).lef $(ENGINE_HANDOFF_LIBS) \
 		--group handoff "flow/handoff/netlist.tcl (write_verilog)" $(ENGINE_HANDOFF_NETLISTS) \
 		--group signoff-engine "signoff run signoff/$(ENGINE_TOP).toml" $(ENGINE_HANDOFF_SPEF) \
 		--group handoff "flow/handoff/sdc.tcl (write_sdc)" $(ENGINE_HANDOFF_SDC) \
-		--group chip-gds flow/ludlow/gds.py $(CHIP_HANDOFF)/$(CHIP_TOP).gds \
+		--group $(HANDOFF_CHIP_GDS_TARGET) flow/ludlow/gds.py $(CHIP_HANDOFF)/$(CHIP_TOP).gds \
 		--group handoff "flow/handoff/netlist.tcl (write_verilog)" $(CHIP_HANDOFF_NETLISTS) \
 		--group handoff "flow/handoff/netlist.tcl (write_abstract_lef)" $(CHIP_HANDOFF)/$(CHIP_TOP).lef \
 		--group handoff "flow/handoff/timing_model.tcl (write_timing_model)" $(CHIP_HANDOFF_LIBS) \
-		--group signoff-chip "signoff run signoff/$(CHIP_TOP).toml" $(CHIP_HANDOFF_SPEF) \
+		--group signoff-chip "signoff run signoff/$(HANDOFF_CHIP_SIGNOFF).toml" $(CHIP_HANDOFF_SPEF) \
 		--group handoff "flow/handoff/sdc.tcl (write_sdc)" $(CHIP_HANDOFF_SDC) \
 		--group chip-gds flow/ludlow/pll_layout.py $(CHIP_HANDOFF)/pll/pll.gds \
 		--group source views/pll/make_views.py $(PLL_HANDOFF_VIEWS) \
