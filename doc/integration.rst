@@ -126,6 +126,8 @@ Step  Bytes on MOSI                       Effect
 1     0x80, any, any                      read ID, which returns 0x4C in the third byte
 2     0x03, 0x04                          PLL_DIV: DIVN = 4 and DIVM = 0 (the reset values, for
                                           90.3168 MHz), taken only while PLL_RESET is 1
+2a    0x11, map0, map1, map2              LINE_MAP0 to LINE_MAP2 (release 1.2), if the board needs
+                                          another line order than the reset one
 3     0x05, enables, and in a second      IRQ_ENABLE and OUT_START, if you need other than the reset
       transfer 0x10, level                values
 4     0x01, 0x00                          CONTROL: release the PLL reset
@@ -139,6 +141,20 @@ Step  Bytes on MOSI                       Effect
 
 Reads in steps 1 and 5 run with the core on REFCLK, which the turnaround byte
 allows for at 10 MHz.
+
+DSD line order
+--------------
+
+From release 1.2, which is release 1.1 with ECO 1, the LINE_MAP registers
+(0x11 to 0x13) choose the channel on each DSD line, so a board can wire its
+DAC's inputs in any order. After reset line c carries channel c, as in
+release 1.1. Write all three registers in one burst from 0x11, so that the
+write to LINE_MAP2 comes last. The serializer then applies the three together
+at the next DSDCLK period boundary, and no line ever carries a half-written
+map. A stereo board can put channels 0 and 1 on the lines it uses and 6 on the
+others, which then carry the silence pattern. Write the map again after every
+RST_N and every loss of lock, which return it to the reset order. A
+SOFT_RESET OUTPUT keeps it.
 
 If LOCK falls while the PLL is selected, the chip switches the core back to
 REFCLK, resets the core logic and sets LOCK_LOST in IRQ_STATUS. CONTROL

@@ -23,6 +23,7 @@ A_HALF = 2048
 REGISTER_MASK = 0xFFF
 SILENCE = 0x69
 BANK_SLOTS = 7
+LINE_MAP_RESET = (0x10, 0x32, 0x54)
 
 
 class HeaderError(Exception):
@@ -596,17 +597,54 @@ def silence_bits(first, count):
     return ((SILENCE >> (7 - (samples % 8))) & 1).astype(np.uint8)
 
 
-def dsd_samples(frames):
-    # Accept decoded frames or channel-by-sample bit arrays
+def line_map_fields(registers):
+    # Channel of each DSD line from LINE_MAP0 to LINE_MAP2, two 3-bit fields a register
+    fields = []
+    for value in registers:
+        fields.append(value & 7)
+        fields.append((value >> 4) & 7)
+    return fields
+
+
+def map_lines(channel_bits, registers=LINE_MAP_RESET, period=0):
+    # Give each line its channel, or for 6 and 7 the silence pattern in the phase of the DSDCLK
+    # period counted from the start. period is the first sample's period, or one period a sample.
+    channel_bits = np.asarray(channel_bits, dtype=np.uint8)
+    assert channel_bits.shape[0] == MAX_CHANNELS
+    count = channel_bits.shape[1]
+    periods = np.asarray(period, dtype=np.int64)
+    if periods.ndim == 0:
+        periods = np.arange(int(periods), int(periods) + count)
+    assert periods.shape == (count,)
+    silence = ((SILENCE >> (7 - (periods % 8))) & 1).astype(np.uint8)
+    lines = np.zeros((MAX_CHANNELS, count), dtype=np.uint8)
+    for line, field in enumerate(line_map_fields(registers)):
+        lines[line] = channel_bits[field] if field < MAX_CHANNELS else silence
+    return lines
+
+
+def pack_samples(lines):
+    # One value a sample, bit c for DSD[c], as in a case's .dsd.hex
+    lines = np.asarray(lines, dtype=np.uint8)
+    return np.bitwise_or.reduce(lines << np.arange(len(lines), dtype=np.uint8)[:, None], axis=0)
+
+
+def unpack_samples(samples):
+    samples = np.asarray(samples, dtype=np.uint8)
+    return ((samples[None, :] >> np.arange(MAX_CHANNELS, dtype=np.uint8)[:, None]) & 1).astype(np.uint8)
+
+
+def dsd_samples(frames, registers=LINE_MAP_RESET):
+    # Accept decoded frames or channel-by-sample bit arrays. The period count is taken to follow the
+    # sample count, as it does from the first start until the first underflow or stop.
     arrays = [frame.bits if isinstance(frame, DecodedFrame) else np.asarray(frame, dtype=np.uint8)
               for frame in frames]
     output = np.zeros(SAMPLES * len(arrays), dtype=np.uint8)
     for number, bits in enumerate(arrays):
         first = number * SAMPLES
         silence = silence_bits(first, SAMPLES)
-        for line in range(MAX_CHANNELS):
-            source = bits[line] if line < len(bits) else silence
-            output[first:first + SAMPLES] |= source << line
+        channels = np.stack([bits[line] if line < len(bits) else silence for line in range(MAX_CHANNELS)])
+        output[first:first + SAMPLES] = pack_samples(map_lines(channels, registers, first))
     return output
 
 

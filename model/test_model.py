@@ -361,6 +361,59 @@ def test_dsd_silence():
         assert output[sample] == 0x3C * pattern[sample % 8]
 
 
+# Line map
+
+def test_line_map_fields():
+    assert model.line_map_fields(model.LINE_MAP_RESET) == [0, 1, 2, 3, 4, 5]
+    assert model.line_map_fields((0xFF, 0x88, 0x5A)) == [7, 7, 0, 0, 2, 5]
+
+
+def test_line_map_reset_order():
+    bits = np.random.default_rng(5).integers(0, 2, size=(6, 200)).astype(np.uint8)
+    assert np.array_equal(model.map_lines(bits), bits)
+    samples = model.pack_samples(bits)
+    assert np.array_equal(model.unpack_samples(samples), bits)
+    assert int(samples[0]) == sum(int(bits[line, 0]) << line for line in range(6))
+
+
+def test_line_map_permutation_and_duplicate():
+    bits = np.random.default_rng(6).integers(0, 2, size=(6, 200)).astype(np.uint8)
+    lines = model.map_lines(bits, (0x42, 0x05, 0x31))
+    for line, field in enumerate([2, 4, 5, 0, 1, 3]):
+        assert np.array_equal(lines[line], bits[field])
+    lines = model.map_lines(bits, (0x10, 0x10, 0x10))
+    assert all(np.array_equal(lines[line], bits[line % 2]) for line in range(6))
+
+
+def test_line_map_silence_phase():
+    bits = np.ones((6, 24), dtype=np.uint8)
+    pattern = [0, 1, 1, 0, 1, 0, 0, 1]
+
+    # 6 and 7 follow the period, not the sample
+    lines = model.map_lines(bits, (0x76, 0x10, 0x32), period=3)
+    for sample in range(24):
+        assert lines[0, sample] == lines[1, sample] == pattern[(sample + 3) % 8]
+        assert all(lines[2:, sample] == 1)
+
+    # Periods that an underflow skipped
+    periods = np.concatenate([np.arange(0, 10), np.arange(15, 29)])
+    lines = model.map_lines(bits, (0x10, 0x32, 0x70), period=periods)
+    assert [int(value) for value in lines[5]] == [pattern[p % 8] for p in periods]
+    assert all(lines[4] == 1)
+
+
+def test_dsd_samples_with_line_map():
+    six = np.random.default_rng(7).integers(0, 2, size=(6, SAMPLES)).astype(np.uint8)
+    two = np.random.default_rng(8).integers(0, 2, size=(2, SAMPLES)).astype(np.uint8)
+    plain = model.dsd_samples([six, two])
+    assert np.array_equal(model.dsd_samples([six, two], model.LINE_MAP_RESET), plain)
+    mapped = model.unpack_samples(model.dsd_samples([six, two], (0x05, 0x67, 0x21)))
+    channels = model.unpack_samples(plain)
+    for line, field in enumerate([5, 0, 7, 6, 1, 2]):
+        expected = channels[field] if field < 6 else model.silence_bits(0, 2 * SAMPLES)
+        assert np.array_equal(mapped[line], expected)
+
+
 TESTS = [value for name, value in list(globals().items()) if name.startswith("test_")]
 
 

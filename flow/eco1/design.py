@@ -26,10 +26,12 @@ def main():
     design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
     design["flow"]["config"] = args.config
 
-    # Add the ECO's runs after the release's
+    # Take the ECO's runs, which extend the release's twelve
     with open(args.runs) as handle:
         runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    design["bench"]["plusargs"] = design["bench"]["plusargs"] + runs
+    if not runs:
+        raise SystemExit(f"eco1 design: {args.runs} lists no bench run")
+    design["bench"]["plusargs"] = runs
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

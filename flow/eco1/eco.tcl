@@ -92,7 +92,7 @@ if {$step eq "patch"} {
         if {[llength $path] == 0} {
             continue
         }
-        set slack [sta::time_sta_ui [get_property [lindex $path 0] slack]]
+        set slack [get_property [lindex $path 0] slack]
         if {$slack >= $::eco_hold_margin} {
             continue
         }

@@ -58,11 +58,15 @@ $(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/patch.tcl FORCE
 		flow/eco1/eco.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl \
 		$(ECO_CONFIG) $(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
-$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/stamps/eco
+$(ECO_BUILD)/6_eco1_patch.odb: $(ECO_BUILD)/stamps/eco
 	$(call run_logged,ECO1_STEP=patch ECO1_INPUT=$(CHIP_BUILD)/6_eco.odb ECO1_WIRES=$(CHIP_BUILD)/6_eco \
 		ECO1_OUTPUT=6_eco1_patch $(ECO_STAGE),$(ECO_BUILD)/logs/6_eco1_patch.log,eco1 patch)
+
+$(ECO_BUILD)/6_eco1_func.odb: $(ECO_BUILD)/6_eco1_patch.odb
 	$(call run_logged,ECO1_STEP=func ECO1_INPUT=$(ECO_BUILD)/6_eco1_patch.odb ECO1_WIRES=$(ECO_BUILD)/6_eco1_patch \
 		ECO1_OUTPUT=6_eco1_func $(ECO_STAGE),$(ECO_BUILD)/logs/6_eco1_func.log,eco1 functional hold)
+
+$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_eco1_func.odb
 	$(call run_logged,ECO1_STEP=shift ECO1_INPUT=$(ECO_BUILD)/6_eco1_func.odb ECO1_WIRES=$(ECO_BUILD)/6_eco1_func \
 		ECO1_OUTPUT=6_eco $(ECO_STAGE),$(ECO_BUILD)/logs/6_eco.log,eco1 shift hold)
 
@@ -90,3 +94,9 @@ $(ECO_BUILD)/6_eco.gds: $(ECO_BUILD)/stamps/gds
 	$(call run_logged,$(STREAM_PYTHON) flow/ludlow/gds.py $(CHIP_STREAM_ARGS) --threads 4 $(ECO_BUILD)/6_eco.def $@,$(ECO_BUILD)/logs/6_gds.log,eco1 layout stream)
 
 eco1-gds: $(ECO_BUILD)/6_eco.gds
+
+# Picture of the changed area for the run record
+eco1-picture: $(ECO_BUILD)/6_eco.odb
+	$(call run_logged,klayout -zz -r flow/eco1/picture.py -rd def_file=$(ECO_BUILD)/6_eco.def \
+		-rd start_def=$(CHIP_BUILD)/6_eco.def -rd out=runs/ludlow/eco1.png -rd lefs="$(PARTITION_LEF)",$(ECO_BUILD)/logs/picture.log,eco1 picture)
+.PHONY: eco1-picture

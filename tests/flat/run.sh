@@ -6,8 +6,10 @@ cd "$(dirname "$0")/../.."
 
 flat=build/flat
 run=final
-chip_odb=build/ludlow/6_eco.odb
-chip_netlist=build/ludlow/6_eco.v
+# FLAT_CHIP_STAGE takes another final chip stage, such as an ECO's
+chip_stage=${FLAT_CHIP_STAGE:-build/ludlow/6_eco}
+chip_odb=$chip_stage.odb
+chip_netlist=$chip_stage.v
 
 # The partition's last stage is its ECO, from which the chip's views come
 partition_stage=build/dst_engine/6_eco
