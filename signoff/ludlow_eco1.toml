@@ -7,13 +7,13 @@ synth = "build/eco1/synth.v"
 odb = "build/eco1/6_eco.odb"
 gds = "build/eco1/6_eco.gds"
 
-# The release 1.1 chip is the start. Only the new logic is placed; fill is
-# taken out and placed again around it.
+# The release 1.1 chip is the start. The ECO takes fill out before the new
+# cells are legalized and places it again after routing, so fill changes in
+# the new cells' rows; the placement item leaves fill cells out, so no
+# exception is listed.
 [frozen]
 start = "build/ludlow/6_eco.odb"
 keep = ["ports", "pins", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out before the new cells are legalized, and fill is placed again after routing, so fill in the new cells' rows changes"
 
 # The ECO's own goals, from its plan (runs/ludlow/eco1.rst)
 [[goal]]

@@ -15,11 +15,10 @@ SCAN_MASTERS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g
                 "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
 # A cut net with more loads than this is a tree, and new pins join its nearest branch
 TREE_LOADS = 40
-BRANCH_LOADS = 12
-CLOCK_BRANCH_LOADS = 6
-# A new clock gate drives its registers through buffers of this many loads
-GATED_LOADS = 8
+# The cells' fanout limit, and the buffers that keep nets within it
+MAX_FANOUT = 8
 CLOCK_BUFFER = "sg13g2_buf_8"
+DATA_BUFFER = "sg13g2_buf_4"
 
 
 class PlanError(Exception):
@@ -306,41 +305,6 @@ def main():
                 moved[cell] = places[cell]
         places = moved
 
-    # Join tree nets at the branch nearest each new pin
-    # New loads a branch may take: fewer on clock trees, to hold their slew
-    assigned = collections.Counter()
-
-    def is_clock_tree(root):
-        for branch in tree_nets(root)[:4]:
-            for iterm in branch.getITerms():
-                if iterm.isInputSignal() and iterm.getMTerm().getName() == "CLK":
-                    return True
-        return False
-
-    def pick_branch(root, point):
-        capacity = CLOCK_BRANCH_LOADS if is_clock_tree(root) else BRANCH_LOADS
-        choices = []
-        for branch in tree_nets(root):
-            gaps = [distance(pin_location(iterm), point) for iterm in branch.getITerms()
-                    if iterm.isInputSignal() and not is_repeater(iterm.getInst().getMaster().getName())]
-            if gaps:
-                choices.append((min(gaps), branch.getName(), branch))
-        if not choices:
-            raise PlanError(f"the tree of {root.getName()} has no leaf branch")
-        choices.sort(key=lambda choice: choice[:2])
-        for gap, name, branch in choices:
-            if assigned[name] < capacity:
-                assigned[name] += 1
-                return branch
-        raise PlanError(f"every branch of {root.getName()} has taken {capacity} new loads")
-
-    def cut_net(net, cell):
-        root = cuts[net]
-        if load_count(root) <= TREE_LOADS and not any(is_repeater(i.getInst().getMaster().getName())
-                                                      for i in root.getITerms() if i.isInputSignal()):
-            return root
-        return pick_branch(root, places[cell])
-
     # Pins of the start design that the patch moves to new nets
     rewires = []
     for index in range(6):
@@ -361,7 +325,7 @@ def main():
     if read_bits:
         valid = block.findInst(db_name("u_spi.access_valid_reg")).findITerm("Q").getNet()
         write = block.findInst(db_name("u_spi.access_write_reg")).findITerm("Q").getNet()
-        glue.append(("sg13g2_nor2b_1", "eco1_read_enable", {"A": write.getName(), "B_N": valid.getName(),
+        glue.append(("sg13g2_nor2b_1", "eco1_read_enable_gate", {"A": write.getName(), "B_N": valid.getName(),
                                                              "Y": "eco1_read_enable"}))
     for net in read_bits:
         bit = int(re.search(r"\[(\d+)\]$", net).group(1))
@@ -372,7 +336,7 @@ def main():
         rewires.append((hold.getName(), "D", f"eco1_read_next{bit}"))
         places[f"eco1_read_data{bit}"] = center(hold)
     if read_bits:
-        places["eco1_read_enable"] = center(block.findInst(db_name("u_spi.access_valid_reg")))
+        places["eco1_read_enable_gate"] = center(block.findInst(db_name("u_spi.access_valid_reg")))
 
     # Stitch the new registers into the chain link nearest them
     chains = []
@@ -480,48 +444,126 @@ def main():
         for pin, net in sorted(pins.items()):
             net = netlist.resolve(net)
             if net in cuts:
-                target = ("existing", cut_net(net, cell).getName())
+                target = ("start", cuts[net])
             else:
                 target = ("new", new_nets[net])
             connections.append((inst_names[cell], pin, target))
         if cell in registers and master.startswith("sg13g2_sdf"):
-            connections.append((inst_names[cell], "SCE", ("existing", pick_branch(scan_enable_root, places[cell]).getName())))
-            connections.append((inst_names[cell], "SCD", ("existing" if scan_in[cell] not in new_nets.values() else "new", scan_in[cell])))
+            connections.append((inst_names[cell], "SCE", ("start", scan_enable_root)))
+            if scan_in[cell] in new_nets.values():
+                connections.append((inst_names[cell], "SCD", ("new", scan_in[cell])))
+            else:
+                connections.append((inst_names[cell], "SCD", ("start", block.findNet(scan_in[cell]))))
     for master, name, pins in glue:
         x, y = places[name]
         added.append((name, master, x, y))
         for pin, net in pins.items():
-            existing = block.findNet(net) is not None
-            connections.append((name, pin, ("existing" if existing else "new", net)))
+            found = block.findNet(net)
+            connections.append((name, pin, ("start", found) if found is not None else ("new", net)))
 
-    # Drive the registers behind a new clock gate through buffers near them
+    # Keep every net within the cells' fanout limit
+    # New loads join the nearest branch of a start net's buffer tree that has
+    # room. Where more than two new loads share a start net, or a new net has
+    # more than the limit, buffers near groups of them take the loads.
     where = {name: (x, y) for name, master, x, y in added}
-    gated = [name for name, master, x, y in added if master.startswith("sg13g2_slgcp")]
-    buffers = 0
-    for gate in gated:
-        clock = [net for name, pin, (kind, net) in connections if name == gate and pin == "GCLK"][0]
-        loads = [index for index, (name, pin, (kind, net)) in enumerate(connections)
-                 if kind == "new" and net == clock and pin == "CLK"]
-        if len(loads) <= GATED_LOADS:
+    masters = {name: master for name, master, x, y in added}
+
+    def direction_of(cell, pin):
+        return db.findMaster(masters[cell]).findMTerm(pin).getIoType()
+
+    moved_off = collections.Counter()
+    for name, pin, net in rewires:
+        inst = block.findInst(name)
+        old = inst.findITerm(pin).getNet()
+        if old is not None:
+            moved_off[old.getName()] += 1
+    taken = collections.Counter()
+    buffers = [0]
+
+    def is_clock(net_loads):
+        return any(connections[index][1] == "CLK" or connections[index][1] == "A" and
+                   connections[index][0].startswith("eco1_clock") for index in net_loads)
+
+    def spare(branch):
+        return MAX_FANOUT - load_count(branch) + moved_off[branch.getName()] - taken[branch.getName()]
+
+    def nearest_with_room(branches, point):
+        choices = []
+        for branch in branches:
+            if spare(branch) < 1:
+                continue
+            pins = [pin_location(iterm) for iterm in branch.getITerms()
+                    if iterm.isInputSignal() and not is_repeater(iterm.getInst().getMaster().getName())]
+            driver = branch.getFirstOutput()
+            if driver is not None:
+                pins.append(pin_location(driver))
+            if pins:
+                choices.append((min(distance(pin, point) for pin in pins), branch.getName(), branch))
+        if not choices:
+            return None
+        choices.sort(key=lambda choice: choice[:2])
+        taken[choices[0][1]] += 1
+        return choices[0][2]
+
+    def groups_of(indices, size):
+        indices = sorted(indices, key=lambda index: where[connections[index][0]])
+        count = math.ceil(len(indices) / size)
+        step = math.ceil(len(indices) / count)
+        return [indices[start:start + step] for start in range(0, len(indices), step)]
+
+    def add_buffer(master, group, source):
+        name = f"eco1_buffer{buffers[0]}"
+        net = f"eco1_buffer_net{buffers[0]}"
+        buffers[0] += 1
+        points = [where[connections[index][0]] for index in group]
+        point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        added.append((name, master, point[0], point[1]))
+        where[name] = point
+        masters[name] = master
+        connections.append((name, "X", ("new", net)))
+        for index in group:
+            cell, pin, target = connections[index]
+            connections[index] = (cell, pin, ("new", net))
+        return name, point
+
+    # New nets over the limit
+    for net in sorted({target[1] for _, _, target in connections if target[0] == "new"}):
+        loads = [index for index, (cell, pin, target) in enumerate(connections)
+                 if target == ("new", net) and direction_of(cell, pin) == "INPUT"]
+        if len(loads) <= MAX_FANOUT:
             continue
-        loads.sort(key=lambda index: where[connections[index][0]])
-        groups = math.ceil(len(loads) / GATED_LOADS)
-        size = math.ceil(len(loads) / groups)
-        for start in range(0, len(loads), size):
-            group = loads[start:start + size]
-            name = f"eco1_clock_buffer{buffers}"
-            net = f"eco1_clock_net{buffers}"
-            points = [where[connections[index][0]] for index in group]
-            added.append((name, CLOCK_BUFFER, sum(p[0] for p in points) / len(points),
-                          sum(p[1] for p in points) / len(points)))
-            connections.append((name, "A", ("new", clock)))
-            connections.append((name, "X", ("new", net)))
-            for index in group:
-                register, pin, target = connections[index]
-                connections[index] = (register, pin, ("new", net))
-            buffers += 1
-    if buffers:
-        say(f"{buffers} clock buffers behind the new clock gates")
+        master = CLOCK_BUFFER if is_clock(loads) else DATA_BUFFER
+        for group in groups_of(loads, MAX_FANOUT - 1):
+            name, point = add_buffer(master, group, net)
+            connections.append((name, "A", ("new", net)))
+
+    # Start nets
+    by_root = collections.defaultdict(list)
+    for index, (cell, pin, target) in enumerate(connections):
+        if target[0] == "start":
+            by_root[target[1].getName()].append(index)
+    for root_name, loads in sorted(by_root.items()):
+        root = block.findNet(root_name)
+        branches = tree_nets(root)
+        if len(loads) <= 2:
+            for index in loads:
+                branch = nearest_with_room(branches, where[connections[index][0]])
+                if branch is None:
+                    break
+                cell, pin, target = connections[index]
+                connections[index] = (cell, pin, ("existing", branch.getName()))
+            else:
+                continue
+            loads = [index for index in loads if connections[index][2][0] == "start"]
+        master = CLOCK_BUFFER if is_clock(loads) else DATA_BUFFER
+        for group in groups_of(loads, MAX_FANOUT - 1):
+            name, point = add_buffer(master, group, root_name)
+            branch = nearest_with_room(branches, point)
+            if branch is None:
+                raise PlanError(f"no branch of {root_name} has room for a buffer")
+            connections.append((name, "A", ("existing", branch.getName())))
+    if buffers[0]:
+        say(f"{buffers[0]} buffers keep the fanout within {MAX_FANOUT}")
 
     lines.append("# New cells")
     for name, master, x, y in added:
