@@ -315,10 +315,12 @@ own-checks: $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/3_pl
 ECO_RTL_OVERRIDE = $(foreach file,register_file dsd_serializer decode_path ludlow,$(ECO_SOURCE)/rtl/$(file).sv)
 ECO_CHECK_ENV = SCAN_CHIP_NETLIST=$(ECO_BUILD)/6_eco.v SCAN_CHIP_CHAINS=$(ECO_BUILD)/scan_chains.txt \
 	FLAT_CHIP_STAGE=$(ECO_BUILD)/6_eco POWER_CHIP_NETLIST=$(ECO_BUILD)/6_eco.v \
-	POWER_CHIP_SPEF=$(ECO_BUILD)/6_eco.spef POWER_CHIP_ODB=$(ECO_BUILD)/6_eco.odb
+	POWER_CHIP_SPEF=$(ECO_BUILD)/6_eco.spef POWER_CHIP_ODB=$(ECO_BUILD)/6_eco.odb \
+	GATESIM_BENCH=$(ECO_SOURCE)/tb GATESIM_DESIGN=$(ECO_BUILD)/design.json \
+	GATESIM_WORKLOAD="+test=workload +samples=1000 +line_map=531402"
 
 .PHONY: own-checks-eco1 ir-drop-eco1-after-signoff
-own-checks-eco1: $(ENGINE_BUILD)/6_eco.odb $(ECO_BUILD)/6_eco.odb $(CHIP_BUILD)/3_place.odb $(ECO_SOURCE)/patched
+own-checks-eco1: $(ENGINE_BUILD)/6_eco.odb $(ECO_BUILD)/6_eco.odb $(CHIP_BUILD)/3_place.odb $(ECO_BUILD)/design.json
 	RTL_OVERRIDE="$(ECO_RTL_OVERRIDE)" tests/fourstate/run.sh
 	tests/scan/run.sh partition
 	$(ECO_CHECK_ENV) tests/scan/run.sh chip

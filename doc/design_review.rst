@@ -320,3 +320,59 @@ for the two gates listed there.
        partition's own cell pins on its chip net, and a -to of it as
        -through; a pin on no chip net stops the session.
      - ``tests/flat/run.sh`` and its partition_pin fault case
+
+ECO 1 findings
+--------------
+
+Rows E1 to E4 come from reading the request for ECO 1, the programmable DSD
+line order, against the requirements and release 1.1 before any of its work.
+Each was fixed in the request before the RTL and testbench patches were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The release 1.1 testbench writes 0xff to 0x11 and expects 0, and its
+       bursts from OUT_START run into 0x11 and 0x12. With the new registers
+       those writes hold silence for lines 0 to 3, which only RST_N or a
+       loss of lock clears, and the next LINE_MAP2 write puts it on the
+       lines. On the patched RTL the release bench fails only the ``spi``
+       run's reads of 0x11 to 0x13, because none of its runs writes 0x13.
+     - The testbench patch moves the checks of unlisted addresses to 0x14
+       and above, starts the burst into unlisted addresses at 0x13, and
+       expects the reset values 0x10, 0x32 and 0x54 in the whole-map read.
+     - ECO bench run ``spi``
+   * - E2
+     - medium
+     - The release 1.1 ECO passes unlock placed cells before detailed
+       placement and antenna rounds, and run repair_design and
+       repair_timing with unbuffering over the whole chip, so they can move,
+       resize or remove start cells.
+     - ECO 1's stage locks every start cell through legalization, antenna
+       repair and hold repair, adds delay cells only in front of failing
+       endpoints, and sizes no start cell.
+     - ECO sign-off, frozen placement, and goals of 0 cells moved, resized
+       and removed
+   * - E3
+     - medium
+     - Three registers applied one at a time play one channel twice and
+       drop another for about 4.5 DSDCLK periods of a 10 MHz burst.
+     - A write to LINE_MAP2 makes the map pending, and the next sample
+       load applies all three registers together.
+     - ECO bench run ``ring_full`` (every line changes at the same load,
+       and the load-cycle sweep)
+   * - E4
+     - medium
+     - A map kept through a loss of lock keeps a half-written value, or one
+       that a PLL pulse cut short by the forced clock switch corrupted.
+     - The map, held and applied, resets with OUT_START, by RST_N and by a
+       loss of lock. SOFT_RESET OUTPUT keeps it.
+     - ECO bench run ``lock_loss`` with a line map

@@ -13,7 +13,10 @@ window_offset_us="${POWER_WINDOW_OFFSET_US:-10}"
 window_length_us="${POWER_WINDOW_LENGTH_US:-1000}"
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 cell_liberty="${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-workload="+test=workload +samples=1000"
+# GATESIM_BENCH and GATESIM_DESIGN take another testbench and its runs, such as an ECO's
+bench_dir="$(realpath -ms "${GATESIM_BENCH:-$root/tb}")"
+design="$(realpath -ms "${GATESIM_DESIGN:-$root/designs/ludlow.json}")"
+workload="${GATESIM_WORKLOAD:-+test=workload +samples=1000}"
 
 fail() {
     echo "GATE SIMULATION FAIL: $1"
@@ -31,7 +34,7 @@ sram=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v"
 )
-bench=("$root/tb/spi_host.sv" "$root/tb/stream_source.sv" "$root/tb/dsd_checker.sv" "$root/tb/ludlow_tb.sv")
+bench=("$bench_dir/spi_host.sv" "$bench_dir/stream_source.sv" "$bench_dir/dsd_checker.sv" "$bench_dir/ludlow_tb.sv")
 
 # Build one simulator from a chip netlist
 # Arguments: folder, chip netlist, compile jobs, then any extra Verilator options.
@@ -161,8 +164,8 @@ while IFS= read -r plusargs; do
         fi
     done
 done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-    "$root/designs/ludlow.json")
-[ ${#tests[@]} -eq 2 ] || fail "designs/ludlow.json has no '$workload' run"
+    "$design")
+[ ${#tests[@]} -eq 2 ] || fail "$design has no '$workload' run"
 tests+=("${others[@]}")
 run_test activity "$work/traced/simulator" $workload +verilator+rand+reset+0 \
     +activity="$work/window.saif" +activity_offset_us="$window_offset_us" +activity_length_us="$window_length_us" &
