@@ -167,10 +167,11 @@ Scan test
 
 Four scan chains run in on SDATA[3:0] and out on DSD[3:0], shifted by REFCLK
 at 20 MHz with SCAN_EN high. Each chain passes from its SDATA pad through the
-partition's flops and then the chip's, and ends on a rising-edge flop. In the
-release 1.1 build (commit ``2d37a59``) chain 0 holds 823 partition flops and
-584 chip flops, and chains 1 to 3 hold 823 and 581. Set up the tester as
-follows:
+partition's flops and then the chip's, and ends on a rising-edge flop. In
+release 1.2 each chain holds 823 partition flops, and the chip's part of
+chains 0 to 3 holds 584, 618, 581 and 581 flops. ECO 1's 37 line-map
+registers are in chain 1, which held 581 chip flops in release 1.1. Set up
+the tester as follows:
 
 ==========  ===========================================================================
 Pin         Setting
@@ -215,14 +216,18 @@ The chip's last sign-off run gave SIGNOFF OPEN. Every item that keeps it open
 is listed with its cause and smallest case in ``signoff/pending``, one line an
 item, and that file is the current list. The read-me at the top of the
 repository summarizes the items under What is closed and what is open, and its
-results table names the run that gave each figure. In release 1.1 the list
-holds one item, a fault of the sign-off command rather than of the chip:
+results table names the run that gave each figure. In release 1.2 the list
+holds two items for the chip. The first is a fault of the sign-off command
+rather than of the chip, and the second concerns only how the ECO was made:
 
 ===============  ====================================================  ============================
 Item             Why                                                   In its place
 ===============  ====================================================  ============================
 routing          the top-layer rule counts the 28 signal ports on the  no signal wire above Metal5
                  bond pads' TopMetal2
+nets_rerouted    ECO 1 rerouted more nets than the ceiling that its    nothing needed: the chip's
+                 plan set, because the router moved start nets that    function, timing and decks
+                 the patch does not touch                              are judged by sign-off
 ===============  ====================================================  ============================
 
 Two more things are open outside the sign-off run. A stricter copy of the

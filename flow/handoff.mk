@@ -70,6 +70,14 @@ $(ENGINE_HANDOFF)/$(ENGINE_TOP)_%.sdc: $(HANDOFF)/stamps/engine_sdc_%
 # ---------------------------------------------------------------------------
 # Chip
 
+# Release 1.2 hands over the chip from ECO 1's database. Set these to the
+# release 1.1 stage (build/ludlow, flow/ludlow/config.tcl, ludlow and
+# chip-gds) for release 1.1's views.
+HANDOFF_CHIP_BUILD ?= $(ECO_BUILD)
+HANDOFF_CHIP_CONFIG ?= $(ECO_CONFIG)
+HANDOFF_CHIP_SIGNOFF ?= ludlow_eco1
+HANDOFF_CHIP_GDS_TARGET ?= eco1-gds
+
 CHIP_HANDOFF_LIBS := $(foreach corner,slow typ fast,$(CHIP_HANDOFF)/$(CHIP_TOP)_$(corner).lib)
 CHIP_HANDOFF_NETLISTS := $(CHIP_HANDOFF)/$(CHIP_TOP).v $(CHIP_HANDOFF)/$(CHIP_TOP)_pg.v
 CHIP_HANDOFF_SPEF := $(foreach corner,$(SIGNOFF_CORNERS),$(CHIP_HANDOFF)/$(CHIP_TOP)_$(corner).spef)

@@ -100,3 +100,9 @@ eco1-picture: $(ECO_BUILD)/6_eco.odb
 	$(call run_logged,klayout -zz -r flow/eco1/picture.py -rd def_file=$(ECO_BUILD)/6_eco.def \
 		-rd start_def=$(CHIP_BUILD)/6_eco.def -rd out=runs/ludlow/eco1.png -rd lefs="$(PARTITION_LEF)",$(ECO_BUILD)/logs/picture.log,eco1 picture)
 .PHONY: eco1-picture
+
+# DSD against DSDCLK at every corner, from both chip sign-off runs
+eco1-dsd:
+	$(PYTHON) flow/eco1/dsd_report.py --before build/signoff/ludlow --after build/signoff/ludlow_eco1 \
+		--out runs/ludlow/eco1_dsd.txt
+.PHONY: eco1-dsd
