@@ -71,12 +71,13 @@ $(ENGINE_HANDOFF)/$(ENGINE_TOP)_%.sdc: $(HANDOFF)/stamps/engine_sdc_%
 # Chip
 
 # Release 1.2 hands over the chip from ECO 1's database. Set these to the
-# release 1.1 stage (build/ludlow, flow/ludlow/config.tcl, ludlow and
-# chip-gds) for release 1.1's views.
+# release 1.1 stage (build/ludlow, flow/ludlow/config.tcl, ludlow, chip-gds
+# and signoff-chip) for release 1.1's views.
 HANDOFF_CHIP_BUILD ?= $(ECO_BUILD)
 HANDOFF_CHIP_CONFIG ?= $(ECO_CONFIG)
 HANDOFF_CHIP_SIGNOFF ?= ludlow_eco1
 HANDOFF_CHIP_GDS_TARGET ?= eco1-gds
+HANDOFF_CHIP_SIGNOFF_TARGET ?= signoff-eco1
 
 CHIP_HANDOFF_LIBS := $(foreach corner,slow typ fast,$(CHIP_HANDOFF)/$(CHIP_TOP)_$(corner).lib)
 CHIP_HANDOFF_NETLISTS := $(CHIP_HANDOFF)/$(CHIP_TOP).v $(CHIP_HANDOFF)/$(CHIP_TOP)_pg.v
@@ -161,7 +162,7 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py
 		--group handoff "flow/handoff/netlist.tcl (write_verilog)" $(CHIP_HANDOFF_NETLISTS) \
 		--group handoff "flow/handoff/netlist.tcl (write_abstract_lef)" $(CHIP_HANDOFF)/$(CHIP_TOP).lef \
 		--group handoff "flow/handoff/timing_model.tcl (write_timing_model)" $(CHIP_HANDOFF_LIBS) \
-		--group signoff-chip "signoff run signoff/$(HANDOFF_CHIP_SIGNOFF).toml" $(CHIP_HANDOFF_SPEF) \
+		--group $(HANDOFF_CHIP_SIGNOFF_TARGET) "signoff run signoff/$(HANDOFF_CHIP_SIGNOFF).toml" $(CHIP_HANDOFF_SPEF) \
 		--group handoff "flow/handoff/sdc.tcl (write_sdc)" $(CHIP_HANDOFF_SDC) \
 		--group chip-gds flow/ludlow/pll_layout.py $(CHIP_HANDOFF)/pll/pll.gds \
 		--group source views/pll/make_views.py $(PLL_HANDOFF_VIEWS) \
