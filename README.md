@@ -123,8 +123,9 @@ The test command, which `.ci/run` calls after installing what it needs, is:
 
 It runs the model's self-checks, the unit benches, the four-state reset
 simulation, the testbench, mutants and coverage under `signoff run --only`,
-and both levels' flows through placement with their checks and `signoff run
---early`, and ends with `ci: N passed, M failed`. A check that leaves no
+the same three for ECO 1's patched copy, and both levels' flows through
+placement with their checks and `signoff run --early`, and ends with `ci: N
+passed, M failed`. A check that leaves no
 verdict counts as failed. A fresh clone of commit `76fcf12` with an empty
 HOME gave `ci: 15 passed, 0 failed` in 541 s.
 
@@ -133,7 +134,8 @@ inputs changes (`make help` lists them). The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on the partition and then the chip, and the own checks (four-state, scan shift, flat timing, gate simulation, power and IR drop, utilization, floorplan, routed layers, pad list); it takes hours, and `make -k signoff` goes on past a failing step |
+| `make signoff` | rebuilds both release 1.1 levels to GDS and ECO 1 on the chip, runs `signoff run` on the partition, the release 1.1 chip and the ECO, and the own checks on the ECO's database (four-state, scan shift, flat timing, gate simulation, power and IR drop, utilization, floorplan, routed layers, pad list); it takes hours, and `make -k signoff` goes on past a failing step |
+| `make eco1` | applies `eco/` to a copy of the RTL and testbench, synthesizes it, plans the patch and runs the ECO's steps on the release 1.1 chip; `make eco1-gds` streams its layout, `make eco1-picture` draws the changed area and `make eco1-dsd` compares DSD timing before and after from both chip sign-off runs |
 | `make handoff` | collects both levels' views from the final databases and sign-off runs into `build/handoff`, with a generated manifest, and reruns no stage |
 | `make pad-list BUILD_COMMIT=...` | writes `doc/pad_list.inc` from the chip's final database; `make pad-list-check` compares it with the specification |
 | `make pll-report BUILD_COMMIT=...` | writes `doc/pll_figures.inc` from the chip's final database and its sign-off parasitics |
