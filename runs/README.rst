@@ -5,10 +5,12 @@ Each row is a flow stage as last run, at the slow corner (1.08 V, 125 C) with
 the functional constraints, 5% derates and 0.33 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
-flow's sessions after the tree load both corners. Every figure comes from
-the release 1.1 build, ``make signoff`` run in a fresh clone of commit
+flow's sessions after the tree load both corners. The release 1.1 rows come
+from the release 1.1 build, ``make signoff`` run in a fresh clone of commit
 ``2d37a59`` with an empty build folder (``dst_engine/backend.rst`` and
-``ludlow/backend.rst``, Release 1.1 build). The
+``ludlow/backend.rst``, Release 1.1 build). The release 1.2 build (commit
+``92eed20``) rebuilt both levels to the same final layouts and sign-off
+figures, and the ECO 1 rows come from it (``ludlow/eco1.rst``). The
 partition's global route is its probe stage on the same placement. The
 chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
 
@@ -135,6 +137,38 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
+   * - ``ludlow`` ECO 1
+     - patch, extracted
+     - +0.231
+     - 0
+     - -0.056 (slow), -0.086 (fast)
+     - \-
+     - 0 router markers
+     - \-
+   * - ``ludlow`` ECO 1
+     - functional and shift hold
+     - +0.231
+     - 0
+     - +0.259 (slow), +0.054 (fast)
+     - \-
+     - 0 router markers
+     - 271,155
+   * - ``ludlow`` ECO 1
+     - sign-off (SIGNOFF OPEN)
+     - +0.231
+     - 0
+     - +0.054 (fast)
+     - \-
+     - kit deck: PASS
+     - 271,155
+   * - both, ECO 1
+     - flat timing
+     - +0.231
+     - 0
+     - +0.054 (fast)
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -159,6 +193,10 @@ Record                                 What it decided
                                        bench under 40 s
 ``tests/power/README.rst``             the chip's own gate simulation, power and
                                        IR-drop estimate
+``ludlow/eco1.rst``                    ECO 1, the programmable DSD line order, on
+                                       the routed release 1.1 chip: its plan and
+                                       goals, the three attempts at the
+                                       nets-rerouted ceiling and its sign-off
 =====================================  ==============================================
 
 RTL freeze
