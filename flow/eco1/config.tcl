@@ -29,3 +29,8 @@ set ::eco1_taps {
 # that one cell is counted to give
 set ::eco1_delay_cell sg13g2_dlygate4sd3_1
 set ::eco1_delay_ns 0.25
+
+# Held routing: the detailed router's iterations in each round, and the
+# rounds that release start nets left in its violations
+set ::eco1_held_iterations 16
+set ::eco1_release_rounds 3

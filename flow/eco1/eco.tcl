@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/routed.tcl
 source flow/dst_engine/summary.tcl
 source flow/ludlow/flow_sdc.tcl
+source flow/eco1/held.tcl
 set_thread_count $::route_threads
 
 # Take the step, its input database and the wires' parasitics, and its output
@@ -116,38 +117,86 @@ if {$step eq "patch"} {
 
 # Legalize the new cells around the locked start
 detailed_placement
-check_placement -verbose
 global_connect
+
+# Find every net whose pins changed, and clear the new cells' pins of the
+# start's Metal2
+set rerouted_names {}
+set changed [dict create]
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend rerouted_names $name
+        dict set changed $name 1
+    }
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]] && [[$inst getMaster] getName] ni $::fill_cells} {
+        lappend new_cells $inst
+    }
+}
+puts "eco1: [clear_pin_access $new_cells $changed $build_dir/reports/${output}_access] new cells moved clear of the start's Metal2"
+check_placement -verbose
 
 # Take the wires off every net whose pins changed
 set rerouted 0
-set rerouted_names {}
-dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend rerouted_names $name
-        incr rerouted
+foreach name $rerouted_names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted
 }
 puts "eco1: $rerouted nets to route again"
 global_route -end_incremental
 
-# Route in detail, then protect long new wires with the start held
+# Route in detail with the start's wires held, then protect long new wires
 set prefix $build_dir/reports/$output
-set wirelength [route_in_detail ${prefix}_drc.rpt]
+lassign [route_held $rerouted_names ${prefix}_held] violations released
+lappend rerouted_names {*}$released
+incr rerouted [llength $released]
+set released_count [llength $released]
 set rounds 0
 while {[antenna_nets ${prefix}_antenna.rpt] > 0 && $rounds < $::antenna_route_rounds} {
+    set pins_repair [net_pins]
+    global_route -start_incremental
     repair_antennas $::antenna_diode -iterations 5 -ratio_margin 30
     detailed_placement
     global_connect
-    set wirelength [route_in_detail ${prefix}_drc.rpt]
+    global_route -end_incremental
+    set diode_nets {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_repair $name] || [dict get $pins_repair $name] ne $pins} {
+            lappend diode_nets $name
+            if {$name ni $rerouted_names} {
+                lappend rerouted_names $name
+                incr rerouted
+            }
+        }
+    }
     incr rounds
+    puts "eco1: antenna round $rounds, [llength $diode_nets] nets given diodes"
+    lassign [route_held $diode_nets ${prefix}_antenna${rounds}_held] violations released
+    lappend rerouted_names {*}$released
+    incr rerouted [llength $released]
+    incr released_count [llength $released]
 }
-set antennas [antenna_nets ${prefix}_antenna.rpt]
+
+# Route in detail once more on the whole database, so that the router's own
+# check sees the assembled wiring, and count the start nets that it moves
+set wires_before [net_texts ${prefix}_before.def]
+set wirelength [route_in_detail ${prefix}_drc.rpt]
 set violations [router_violations ${prefix}_drc.rpt]
+set mended 0
+dict for {name text} [net_texts ${prefix}_after.def] {
+    if {[dict get $wires_before $name] ne $text && $name ni $rerouted_names} {
+        lappend rerouted_names $name
+        incr rerouted
+        incr mended
+    }
+}
+puts "eco1: the last detailed route moved $mended more nets, $violations violations left"
+set antennas [antenna_nets ${prefix}_antenna.rpt]
 
 # Fill, and give the start cells their statuses back
 filler_placement $::fill_cells
@@ -197,9 +246,11 @@ puts $record ""
 puts $record [format "%-40s %9d" "cells added since the start" $added]
 puts $record [format "%-40s %9d" "start cells moved, resized or removed" [llength $moved]]
 puts $record [format "%-40s %9d" "nets routed again" $rerouted]
+puts $record [format "%-40s %9d" "start nets released by held routing" $released_count]
 puts $record [format "%-40s %9d" "router violations" $violations]
 puts $record [format "%-40s %9d" "antenna rounds" $rounds]
 puts $record [format "%-40s %9d" "nets breaking antenna rules" $antennas]
+puts $record [format "%-40s %9d" "start nets moved by the last route" $mended]
 puts $record [format "%-40s %9d" "routed wirelength (um)" $wirelength]
 puts $record ""
 puts $record "Flow timing with extracted parasitics, capacitance scaled for each corner, in ns"

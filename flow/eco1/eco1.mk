@@ -49,13 +49,14 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/plan
 		--report $(ECO_BUILD)/plan.txt --endpoints $(ECO_BUILD)/endpoints.txt,$(ECO_BUILD)/logs/plan.log,eco1 plan)
 
 # Add the patch to the routed chip, then mend hold on its endpoints in each mode
-ECO_STAGE = $(ECO_ENV) $(OPENROAD_RUN) flow/eco1/eco.tcl
+ECO_STAGE = $(ECO_ENV) ECO1_OPENROAD="$(OPENROAD)" $(OPENROAD_RUN) flow/eco1/eco.tcl
 
 $(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/patch.tcl FORCE
 	@$(STAMP) $@ --config $(ECO_CONFIG) sdc_func sdc_shift eco_hold_margin eco1_delay_cell eco1_delay_ns \
-		antenna_diode antenna_route_rounds fill_cells route_threads route_iterations \
+		antenna_diode antenna_route_rounds fill_cells route_threads route_iterations route_adjustments \
+		eco1_held_iterations eco1_release_rounds \
 		-- $(ECO_BUILD)/patch.tcl $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco_slow.spef $(CHIP_BUILD)/6_eco_fast.spef \
-		flow/eco1/eco.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl \
+		flow/eco1/eco.tcl flow/eco1/held.tcl flow/eco1/route_held.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl \
 		$(ECO_CONFIG) $(CHIP_CONFIG) $(CHIP_COMMON) flow/common/checks.tcl $(CHIP_PLL) $(PARTITION_VIEWS) $(CHIP_SDC)
 
 $(ECO_BUILD)/6_eco1_patch.odb: $(ECO_BUILD)/stamps/eco
