@@ -193,9 +193,9 @@ returns the last value written, whether or not it has been applied.
 The held values, the pending flag and the applied map are reset by RST_N and
 by a loss of lock, like OUT_START. A loss of lock can corrupt a write in
 flight, because the forced clock switch may cut a PLL pulse short, so the map
-returns to the reset order then. A SOFT_RESET OUTPUT keeps all three: the
-serializer restarts with the map that was applied, and a map still pending
-applies at the first load after the restart.
+returns to the reset order then. A SOFT_RESET OUTPUT keeps all three. The
+serializer restarts with the map that was applied, unless a map is still
+pending, which then applies from sample 0 of the restart, as at any start.
 
 The map changes only what the lines carry while a sample plays. Underflow
 silence goes on every line whatever the map, and every line is low while the

@@ -24,15 +24,15 @@ through the line map in force and can let the lines decide between two
 loads. ring_full steps LINE_MAP writes across a DSDCLK period and judges the
 load cycle case from the pins alone. reset_output holds a second OUTPUT
 reset while a map is pending, and the restart must play that map from
-sample 1 at the latest, the checker's search taking either map at sample 0.
-The first lock_loss run holds an OUTPUT reset with a map pending when LOCK
-falls, and frame 2 after the new bring-up must start in the reset order
-although LINE_MAP0 and LINE_MAP1 are written before the start. The chip
-testbench document lists what each run checks and covers.
+sample 0, as the interface's LINE_MAP section requires. The first lock_loss
+run holds an OUTPUT reset with a map pending when LOCK falls, and frame 2
+after the new bring-up must start in the reset order although LINE_MAP0 and
+LINE_MAP1 are written before the start. The chip testbench document lists
+what each run checks and covers.
 
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 07:40:01.333456851 +0000
-+++ b/tb/README.rst	2026-12-23 07:50:18.898940423 +0000
+--- a/tb/README.rst	2026-12-23 08:22:37.199245964 +0000
++++ b/tb/README.rst	2026-12-23 08:27:52.652597686 +0000
 @@ -40,29 +40,37 @@
     * - Plusargs
       - Checks
@@ -127,8 +127,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       three LINE_MAP registers makes 520413 pending, and a LINE_MAP1 write
 +       then changes the pending map to 524013, which the registers read
 +       back. The output restarts further on, and 524013, which differs from
-+       the applied map on every line, plays from sample 1 of that restart
-+       at the latest (see Line map).
++       the applied map on every line, plays from sample 0 of that restart
++       (see Line map).
       - specification, Resets and test mode and Prediction engine;
 -       interface, Requests that meet; design review R3
 +       interface, Requests that meet and LINE_MAP; design review R3
@@ -251,17 +251,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +specified at the pins and a real synchronizer may move it by a cycle too.
 +
 +After an OUTPUT reset the serializer restarts with the map that was
-+applied, and a map still pending applies at the first load after the
-+restart. The interface does not say whether the core cycle that puts sample
-+0 on the lines, which ends no DSDCLK period, counts as that load. The search
-+after ``reset_output``'s second restart therefore takes sample 0 with either
-+map, prints which one it carried, and compares the pending map from sample
-+1 on.
++applied, unless a map is still pending. That map then plays from sample 0 of
++the restart, as at any start. The search after ``reset_output``'s second
++restart compares the pending map from sample 0 on, so a restart that puts
++the applied map on sample 0 matches no expected index and fails the run.
++The run also fails if the two maps give sample 0 the same lines, because
++the rule would then go unseen.
 +
  Partial comparisons
  -------------------
  
-@@ -279,6 +364,19 @@
+@@ -279,6 +364,17 @@
  each one, and it does not fill the ring while skipped frames wait behind a
  frame that is still decoding.
  
@@ -272,18 +272,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +DSDCLK period after the start, which follows a RUN or OUT_START write or a
 +sample from the decoder, so no second transfer can be timed into it.
 +
-+Sample 0 of a restart after an OUTPUT reset with a map pending passes with
-+either map (see Line map). The bench leaves a map pending at a loss of lock
-+only with an OUTPUT reset held. While the output plays, a pending map
-+applies within a DSDCLK period, and the PLL model drops LOCK at a fixed
-+time.
++The bench leaves a map pending at a loss of lock only with an OUTPUT reset
++held. While the output plays, a pending map applies within a DSDCLK period,
++and the PLL model drops LOCK at a fixed time.
 +
  Known survivors
  ---------------
  
 diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
---- a/tb/dsd_checker.sv	2026-12-23 07:40:01.333505797 +0000
-+++ b/tb/dsd_checker.sv	2026-12-23 07:53:41.806957410 +0000
+--- a/tb/dsd_checker.sv	2026-12-23 08:22:37.199406099 +0000
++++ b/tb/dsd_checker.sv	2026-12-23 08:23:48.880957929 +0000
 @@ -10,6 +10,7 @@
    localparam int LOCK_LENGTH = 64;
    localparam int SEEK_LIMIT = 20000;
@@ -292,7 +290,7 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
  
    typedef enum int {
      MODE_STRICT,
-@@ -44,6 +45,31 @@
+@@ -44,6 +45,23 @@
    logic [5:0] window [0:LOCK_LENGTH-1];
    bit locked;
    int locked_at;
@@ -307,14 +305,6 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
 +  logic [17:0] start_map;
 +  bit start_map_pending;
 +
-+  // A start whose sample 0 may carry start_other in place of start_map,
-+  // which only the search after a restart allows. start_outcome gives 0 when
-+  // sample 0 carried start_map, 1 for start_other, -1 when both give the same
-+  // lines and -2 before the search has decided.
-+  logic [17:0] start_other;
-+  bit start_other_allowed;
-+  int start_outcome;
-+
 +  // A map change due at either_at or the sample after it, which the lines
 +  // decide. either_outcome gives 0 or 1 for the sample that took it, -1 when
 +  // both maps give the same lines at either_at, and -2 when neither does.
@@ -324,7 +314,7 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
  
    // Results, on the lines in compare_mask
    logic [5:0] compare_mask;
-@@ -88,6 +114,15 @@
+@@ -88,6 +106,12 @@
      seek_at = -1;
      locked = 1'b0;
      locked_at = 0;
@@ -332,15 +322,12 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
 +    line_map = MAP_RESET;
 +    start_map = MAP_RESET;
 +    start_map_pending = 1'b0;
-+    start_other = MAP_RESET;
-+    start_other_allowed = 1'b0;
-+    start_outcome = -2;
 +    either_at = -1;
 +    either_outcome = -2;
      compare_mask = 6'h3f;
      compared = 0;
      mismatches = 0;
-@@ -122,6 +157,72 @@
+@@ -122,6 +146,63 @@
      return SILENCE[7 - (s % 8)] ? 6'h3f : 6'h00;
    endfunction
  
@@ -401,19 +388,10 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
 +    start_map_pending = 1'b1;
 +  endtask
 +
-+  // Schedule a line map for the next start from sample 1 on, with sample 0
-+  // under it or under other
-+  task automatic map_at_start_either(input logic [17:0] map, input logic [17:0] other);
-+    map_at_start(map);
-+    start_other = other;
-+    start_other_allowed = 1'b1;
-+    start_outcome = -2;
-+  endtask
-+
    // Read a case's played samples
    task automatic load(input string name);
      expected_count = 0;
-@@ -219,23 +320,26 @@
+@@ -219,23 +300,26 @@
      bit explained;
      explained = 1'b0;
      foreach (candidates[i]) begin
@@ -444,53 +422,16 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
        candidates.push_back(seek_target + 1);
        explained = 1'b1;
      end
-@@ -262,6 +366,28 @@
-     end
-   endtask
- 
-+  // Whether window[n] shows expected index k + n, with the other map
-+  // allowed at sample 0
-+  function automatic bit window_matches(input int k, input int n);
-+    if (on_lines(expected[k + n], n) === window[n])
-+      return 1'b1;
-+    return n == 0 && start_other_allowed && map_lines(start_other, expected[k], 0) === window[0];
-+  endfunction
-+
-+  // Which map sample 0 of the start carried, for expected index k
-+  task automatic decide_start(input int k);
-+    logic [5:0] new_lines;
-+    logic [5:0] other_lines;
-+    new_lines = on_lines(expected[k], 0);
-+    other_lines = map_lines(start_other, expected[k], 0);
-+    if (new_lines === other_lines)
-+      start_outcome = -1;
-+    else if (new_lines === window[0])
-+      start_outcome = 0;
-+    else
-+      start_outcome = 1;
-+  endtask
-+
-   // One step of the search after a restart
-   task automatic find_step(input logic [5:0] value);
-     bit match;
-@@ -276,10 +402,14 @@
+@@ -276,7 +360,7 @@
        for (int k = find_low; k <= find_high && mode == MODE_FIND; k++) begin
          match = 1'b1;
          for (int n = 0; n < LOCK_LENGTH && match; n++)
 -          match = (expected[k + n] === window[n]);
--        if (match)
-+          match = window_matches(k, n);
-+        if (match) begin
-+          if (start_other_allowed)
-+            decide_start(k);
++          match = (on_lines(expected[k + n], n) === window[n]);
+         if (match)
            lock_to(k + LOCK_LENGTH);
-+        end
        end
-+      start_other_allowed = 1'b0;
-       if (mode == MODE_FIND) begin
-         errors++;
-         $display("[%0.3f us] ERROR dsd: the first %0d samples after the restart match no expected index in %0d..%0d",
-@@ -292,6 +422,26 @@
+@@ -292,6 +376,26 @@
    endtask
  
    task automatic take_sample(input logic [5:0] value);
@@ -517,7 +458,7 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
      if (mode == MODE_STRICT && seek_at >= 0 && played == seek_at) begin
        old_next = played + offset;
        mode = MODE_SEEK;
-@@ -301,7 +451,7 @@
+@@ -301,7 +405,7 @@
      case (mode)
        MODE_STRICT: begin
          if (played >= check_from && played < check_to)
@@ -527,8 +468,8 @@ diff -ruN a/tb/dsd_checker.sv b/tb/dsd_checker.sv
            compare_sample(value, silence(played), -1);
        end
 diff -ruN a/tb/ludlow_tb.sv b/tb/ludlow_tb.sv
---- a/tb/ludlow_tb.sv	2026-12-23 07:40:01.333526754 +0000
-+++ b/tb/ludlow_tb.sv	2026-12-23 07:53:46.641560648 +0000
+--- a/tb/ludlow_tb.sv	2026-12-23 08:22:37.199520223 +0000
++++ b/tb/ludlow_tb.sv	2026-12-23 08:26:18.107132943 +0000
 @@ -17,9 +17,15 @@
    localparam logic [6:0] REG_SNAPSHOT = 7'h07;
    localparam logic [6:0] REG_DECODE_CYCLES = 7'h08;
@@ -676,7 +617,7 @@ diff -ruN a/tb/ludlow_tb.sv b/tb/ludlow_tb.sv
    endtask
  
    // Frame 2 is held back until the reset is held, and then only its first
-@@ -744,7 +801,16 @@
+@@ -744,7 +801,17 @@
    task automatic run_reset_output();
      int frame2;
      int next;
@@ -686,6 +627,7 @@ diff -ruN a/tb/ludlow_tb.sv b/tb/ludlow_tb.sv
 +    logic [17:0] second_map;
 +    logic [17:0] written_map;
 +    logic [17:0] pending_map;
++    int restart_index;
 +
 +    first_map = map_of("315024");
 +    second_map = map_of("442170");
@@ -694,7 +636,7 @@ diff -ruN a/tb/ludlow_tb.sv b/tb/ludlow_tb.sv
      load_case("workload");
      frame2 = source.frame_start[1];
      source.limit = frame2;
-@@ -752,6 +818,9 @@
+@@ -752,6 +819,9 @@
      power_up();
      bring_up(8'h04, 8'h01);
  
@@ -704,7 +646,7 @@ diff -ruN a/tb/ludlow_tb.sv b/tb/ludlow_tb.sv
      wait_played(1000);
      wait_moved(frame2);
      dsd_check.allow_stop = 1'b1;
-@@ -772,14 +841,67 @@
+@@ -772,14 +842,66 @@
      if (dsd_check.running)
        fail("DSDCLK running while the OUTPUT reset is held");
      expect_reg(REG_STATUS, 8'h00, ST_PLAYING, "STATUS.PLAYING while the OUTPUT reset is held");
@@ -730,8 +672,8 @@ diff -ruN a/tb/ludlow_tb.sv b/tb/ludlow_tb.sv
 +    write_map_playing(REG_LINE_MAP1, second_map);
 +    if (dsd_check.played + 200 > dsd_check.check_to)
 +      fail("too few compared samples left after the map write");
-+    while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
-+      #1000.0;
+     while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
+       #1000.0;
 +
 +    // Second OUTPUT reset with a map pending
 +    dsd_check.allow_stop = 1'b1;
@@ -753,23 +695,22 @@ diff -ruN a/tb/ludlow_tb.sv b/tb/ludlow_tb.sv
 +    expect_reg(REG_STATUS, 8'h00, ST_PLAYING, "STATUS.PLAYING while the second OUTPUT reset is held");
 +    expect_map(pending_map, "LINE_MAP with a map pending under the OUTPUT reset");
 +
-+    // Accept either map at sample 0 of the restart, and the pending map from
-+    // sample 1 on. Whether the cycle that puts sample 0 on the lines counts
-+    // as the first load after the restart is not specified.
-+    dsd_check.map_at_start_either(pending_map, second_map);
++    dsd_check.map_at_start(pending_map);
 +    dsd_check.allow_start = 1'b1;
 +    dsd_check.allow_stop = 1'b0;
 +    spi.write(REG_SOFT_RESET, 8'h00);
 +    poll_reg(REG_STATUS, ST_RESETTING, 8'h00, 20000.0, "STATUS.RESETTING after the second release write");
 +    note("second reset released");
-     while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
-       #1000.0;
-+    case (dsd_check.start_outcome)
-+      0: note("sample 0 of the restart carries the pending map");
-+      1: note("sample 0 of the restart carries the map applied before the reset");
-+      -1: note("both maps give sample 0 of the restart the same lines");
-+      default: ;
-+    endcase
++    while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
++      #1000.0;
++
++    // Sample 0 shows the rule only where the two maps give different lines
++    restart_index = dsd_check.locked_at + dsd_check.offset;
++    if (dsd_check.map_lines(pending_map, dsd_check.expected[restart_index], 0)
++        === dsd_check.map_lines(second_map, dsd_check.expected[restart_index], 0))
++      fail("sample 0 of the second restart gives the same lines under both maps");
++    else
++      note($sformatf("sample 0 of the second restart plays line map %s", map_text(pending_map)));
    endtask
  
    // Pins that stay low in test mode while the registers hold their reset
