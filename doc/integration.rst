@@ -217,17 +217,14 @@ is listed with its cause and smallest case in ``signoff/pending``, one line an
 item, and that file is the current list. The read-me at the top of the
 repository summarizes the items under What is closed and what is open, and its
 results table names the run that gave each figure. In release 1.2 the list
-holds two items for the chip. The first is a fault of the sign-off command
-rather than of the chip, and the second concerns only how the ECO was made:
+holds one item for the chip, a fault of the sign-off command rather than of
+the chip:
 
 ===============  ====================================================  ============================
 Item             Why                                                   In its place
 ===============  ====================================================  ============================
 routing          the top-layer rule counts the 28 signal ports on the  no signal wire above Metal5
                  bond pads' TopMetal2
-nets_rerouted    ECO 1 rerouted more nets than the ceiling that its    nothing needed: the chip's
-                 plan set, because the router moved start nets that    function, timing and decks
-                 the patch does not touch                              are judged by sign-off
 ===============  ====================================================  ============================
 
 Two more things are open outside the sign-off run. A stricter copy of the

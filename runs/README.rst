@@ -9,8 +9,9 @@ flow's sessions after the tree load both corners. The release 1.1 rows come
 from the release 1.1 build, ``make signoff`` run in a fresh clone of commit
 ``2d37a59`` with an empty build folder (``dst_engine/backend.rst`` and
 ``ludlow/backend.rst``, Release 1.1 build). The release 1.2 build (commit
-``92eed20``) rebuilt both levels to the same final layouts and sign-off
-figures, and the ECO 1 rows come from it (``ludlow/eco1.rst``). The
+``a954578``, with the ECO's sign-off again at ``3e99343``) rebuilt both levels
+to the same final layouts and sign-off figures, and the ECO 1 rows come from
+it (``ludlow/eco1.rst``). The
 partition's global route is its probe stage on the same placement. The
 chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
 
@@ -139,31 +140,31 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
    * - ``ludlow`` ECO 1
      - patch, extracted
-     - +0.231
+     - +0.235
      - 0
-     - -0.056 (slow), -0.086 (fast)
+     - -0.052 (slow), -0.083 (fast)
      - \-
      - 0 router markers
      - \-
    * - ``ludlow`` ECO 1
      - functional and shift hold
-     - +0.231
+     - +0.235
      - 0
-     - +0.259 (slow), +0.054 (fast)
+     - +0.268 (slow), +0.054 (fast)
      - \-
      - 0 router markers
-     - 271,155
+     - 271,160
    * - ``ludlow`` ECO 1
      - sign-off (SIGNOFF OPEN)
-     - +0.231
+     - +0.235
      - 0
      - +0.054 (fast)
      - \-
      - kit deck: PASS
-     - 271,155
+     - 271,160
    * - both, ECO 1
      - flat timing
-     - +0.231
+     - +0.235
      - 0
      - +0.054 (fast)
      - \-
@@ -195,8 +196,9 @@ Record                                 What it decided
                                        IR-drop estimate
 ``ludlow/eco1.rst``                    ECO 1, the programmable DSD line order, on
                                        the routed release 1.1 chip: its plan and
-                                       goals, the three attempts at the
-                                       nets-rerouted ceiling and its sign-off
+                                       goals, the attempts at the nets-rerouted
+                                       ceiling, the held routing that met it,
+                                       and its sign-off
 =====================================  ==============================================
 
 RTL freeze

@@ -32,7 +32,7 @@ ludlow,timed_endpoints,13838
 ludlow,wire_length_um,998715
 ludlow_eco1,bench_decode_cycles,45912
 ludlow_eco1,bench_decoded_bits,15304
-ludlow_eco1,cell_area_um2,271155
+ludlow_eco1,cell_area_um2,271160
 ludlow_eco1,core_area_um2,4.72805e+06
 ludlow_eco1,cycles_per_bit,3
 ludlow_eco1,die_area_um2,8.65865e+06
@@ -42,8 +42,8 @@ ludlow_eco1,hold_slack_ns,0.053851
 ludlow_eco1,max_delays_ns,156.432
 ludlow_eco1,multicycles,2
 ludlow_eco1,period_ns,44.288
-ludlow_eco1,power_mw,84.82
-ludlow_eco1,setup_slack_ns,0.23098
+ludlow_eco1,power_mw,84.8187
+ludlow_eco1,setup_slack_ns,0.235409
 ludlow_eco1,synth_cells,10372
 ludlow_eco1,timed_endpoints,14062
-ludlow_eco1,wire_length_um,1.04804e+06
+ludlow_eco1,wire_length_um,1.04926e+06

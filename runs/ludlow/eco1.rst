@@ -60,11 +60,17 @@ writes a record beside this one (``eco1_6_eco1_patch.txt``,
 
 1. Patch. Every start cell is locked, fill is taken out, the patch is added
    inside an incremental global route, and the new cells are legalized
-   around the locked start. The wires of every net whose pins changed are
-   removed, global and detailed routing run incrementally, and antenna
-   rounds run with the start still locked. Fill goes back, the start cells
-   get their statuses back, and the step fails if any start cell moved,
-   changed size or is gone.
+   around the locked start. New cells whose pins the router would reach
+   under a start Metal2 wire then move to the nearest free place, in rows of
+   their own orientation, where they would not. The wires of every net whose
+   pins changed are removed and routed in a session of their own with every
+   other wire held (``flow/eco1/route_held.tcl``). Start nets that the
+   router's last violations touch are released and routed with them, for up
+   to three rounds, and the routed wiring is copied back into the database.
+   Antenna rounds run the same way with the start still locked, and a last
+   detailed route on the whole database checks the assembled wiring. Fill
+   goes back, the start cells get their statuses back, and the step fails if
+   any start cell moved, changed size or is gone.
 2. Functional hold. On the patch's extracted wires, each endpoint that the
    patch added or moved and that misses 0.05 ns of hold gets delay cells in
    front of it. No start cell is sized, and nothing is unbuffered.
@@ -79,11 +85,16 @@ Results
 -------
 
 The figures below come from the release 1.2 build, ``make -j2 signoff`` in a
-fresh clone of commit ``92eed20`` with an empty build folder. Its run on the
-ECO gives SIGNOFF OPEN with two items open: the routing ``tool:`` row that
-the release 1.1 chip shares, and the nets-rerouted goal (below). ``equiv``
-and ``rtl`` pass against the patched RTL (6 of 6 each), ``crossings`` 16 of
-16, ``lvs`` 28 of 28, and the kit's DRC and antenna decks pass.
+fresh clone of commit ``a954578`` with an empty build folder. It built both
+release 1.1 levels and the ECO and ran sign-off on the partition and the
+release 1.1 chip. The ECO's sign-off then failed only its goals check,
+because the pending row for the nets-rerouted goal no longer covered a
+failing item. With the row removed (commit ``3e99343``), the ECO's sign-off
+and the own checks ran again in the same folder, and the ECO gives SIGNOFF
+OPEN with one item open, the routing ``tool:`` row that the release 1.1 chip
+shares. ``equiv`` and ``rtl`` pass against the patched RTL (6 of 6 each),
+``crossings`` 16 of 16, ``lvs`` 28 of 28, and the kit's DRC and antenna
+decks pass.
 
 ==========================================  ==========
 ``[frozen]`` figure (sign-off)              ECO 1
@@ -92,22 +103,29 @@ cells added                                 330
 cells removed                               0
 cells resized                               0
 cells moved                                 0
-nets rerouted                               597
+nets rerouted                               471
 ports, pins, outline, placement             unchanged
 ==========================================  ==========
 
-The stage's own records count 336 placed cells more than the start: the 329
-cells of the plan, six antenna diodes and one hold delay cell. Sign-off's
-330 leaves the diodes out. Of the nets that sign-off counts, 330 are new and
-46 are start nets whose pins changed; the rest are start nets that only the
-detailed router moved.
+The chip has 337 placed cells more than the start: the 329 cells of the
+plan, seven antenna diodes and one hold delay cell. Sign-off's 330 leaves the
+diodes out. Of the nets that sign-off counts, 330 are new and 141 are start
+nets whose wires changed: the 46 whose pins changed and the start nets that
+the held routing released.
 
-The patch step routed its 372 nets with no router violation and needed one
-antenna round. It left hold at -0.086 ns at the fast corner, on the scan
-input of the first new register, whose chain link from
-``u_spi.access_address[2]_reg`` is short. The functional hold step put one
-delay cell in front of it, and the shift hold step found nothing to repair.
-No step moved, resized or removed a start cell.
+The patch step moved 103 of the new cells clear of start Metal2 at their
+access points and routed its 372 nets with every other wire held. The
+router left 278 violations in the first round, against 94 start nets, which
+were released. The second round left 5 violations and released 5 more, and
+the third routed clean. One antenna round put diodes on 5 nets and released
+one more start net. The last detailed route of the whole database found no
+violation and moved no net. The step's record counts 472 nets routed: the
+372, 100 released start nets, and no diode net that was not already among
+them. It left hold at -0.083 ns at the fast corner, on the scan input of the
+first new register, whose chain link from ``u_spi.access_address[2]_reg`` is
+short. The functional hold step put one delay cell in front of it, and the
+shift hold step found nothing to repair. No step moved, resized or removed a
+start cell.
 
 Timing
 ~~~~~~
@@ -118,12 +136,12 @@ session with each run's extracted parasitics:
 ======  ==================  ============  ============  ============  ============
 mode    corner              setup before  setup after   hold before   hold after
 ======  ==================  ============  ============  ============  ============
-func    slow_1p08V_125C           +0.228        +0.231        +0.357        +0.259
-func    typ_1p20V_25C             +2.294        +2.222        +0.165        +0.165
-func    fast_1p32V_m40C           +3.109        +3.071        +0.054        +0.054
-shift   slow_1p08V_125C           +2.747        +2.747        +0.344        +0.259
-shift   typ_1p20V_25C             +4.157        +4.029        +0.165        +0.165
-shift   fast_1p32V_m40C           +4.371        +4.302        +0.054        +0.054
+func    slow_1p08V_125C           +0.228        +0.235        +0.357        +0.268
+func    typ_1p20V_25C             +2.294        +2.218        +0.165        +0.165
+func    fast_1p32V_m40C           +3.109        +3.069        +0.054        +0.054
+shift   slow_1p08V_125C           +2.747        +2.747        +0.344        +0.268
+shift   typ_1p20V_25C             +4.157        +4.067        +0.165        +0.165
+shift   fast_1p32V_m40C           +4.371        +4.322        +0.054        +0.054
 ======  ==================  ============  ============  ============  ============
 
 DSD against DSDCLK, the worst of the six lines (``eco1_dsd.txt``, made by
@@ -132,14 +150,14 @@ DSD against DSDCLK, the worst of the six lines (``eco1_dsd.txt``, made by
 ==================  ============  ============  ============  ============
 corner              setup before  setup after   hold before   hold after
 ==================  ============  ============  ============  ============
-slow_1p08V_125C           +3.181        +3.185        +2.979        +2.984
-typ_1p20V_25C             +3.568        +3.571        +3.799        +3.802
-fast_1p32V_m40C           +3.854        +3.855        +4.219        +4.220
+slow_1p08V_125C           +3.181        +3.182        +2.979        +2.950
+typ_1p20V_25C             +3.568        +3.570        +3.799        +3.783
+fast_1p32V_m40C           +3.854        +3.856        +4.219        +4.210
 ==================  ============  ============  ============  ============
 
 The DSD flops' clock-to-output paths do not change, and the map lies only on
 their data inputs. Flat
-timing across both levels on the ECO gives +0.231 ns setup and +0.054 ns hold
+timing across both levels on the ECO gives +0.235 ns setup and +0.054 ns hold
 in the functional mode, +2.747 and +0.054 in the shift mode.
 
 Goals
@@ -152,31 +170,55 @@ start cells moved               0            0
 start cells removed             0            0
 start cells resized             0            0
 cells added                     400          330
-nets rerouted                   500          597, open
+nets rerouted                   500          471
 ==============================  ===========  ============================
 
-The ceiling on rerouted nets missed the detailed router's own work: to reach
-the new pins it moves about 220 start nets whose pins do not change, some by
-a Metal5 hop over the new cells (``_00019_``, a Metal3 run, now hops to
-Metal5 for 50 um). Three attempts on the development build, each counted by
-comparing the nets of the start's and the patch step's DEF, did not bring
-the count under the ceiling:
+The first release 1.2 build (commit ``92eed20``) missed the ceiling on
+rerouted nets with 597. Its stage routed the patch incrementally on the whole
+database, and the detailed router moved about 220 start nets whose pins do
+not change to reach the new pins, some by a Metal5 hop over the new cells.
+The stage now routes the patch with the start's wires held. Its own records
+count the nets that it routed: the 372 whose pins changed, the start nets
+that the held routing released, and the diodes' nets.
 
-=========================================  ===============  =======================
-Attempt                                    nets rerouted    setup, slow, patch step
-=========================================  ===============  =======================
-as released (cells at the mean of their    601              +0.231
-neighbours)
-two sites of padding around new cells      596              +0.243
-four sites of padding                      615              +0.234
-each cell at its own start neighbours      569              -2.079
-=========================================  ===============  =======================
+The attempts below ran on a development build. Each is counted by comparing
+the nets of the start's DEF with the patch step's, except where sign-off's
+count is named:
 
-Padding moved the count by -5 and +14 nets. Placing each cell at its own
-start neighbours saved 32 nets but left setup at -2.079 ns, so it was not
-kept. The goal stays open in ``signoff/pending`` with 597. Holding the start's wires fixed
-while the new nets route, from a copy of the DEF with the held nets made
-special, was not tried.
+=================================================  ===============  ===============
+Attempt                                            nets rerouted    setup, slow,
+                                                                    patch step
+=================================================  ===============  ===============
+incremental route, cells at the mean of their      601              +0.231
+neighbours (first release 1.2 build)
+two sites of padding around new cells              596              +0.243
+four sites of padding                              615              +0.234
+each cell at its own start neighbours              569              -2.079
+every start wire held                              not routed       \-
+held, start nets in violations released, cells     490              \-
+moved off start Metal2 over their pin shapes
+held and released, cells moved off start Metal2    472              +0.236
+at the router's access points
+as above, with the start's router patches held     471 (sign-off)   +0.235
+and a last route of the whole database
+=================================================  ===============  ===============
+
+Padding moved the count by -5 and +14 nets, and placing each cell at its own
+start neighbours saved 32 nets but left setup at -2.079 ns. With every start
+wire held, the router stalled at 620 violations after 16 iterations, 531 of
+them Metal2 shorts and spacing at the new cells' pins: a start wire on Metal2
+over the access point that the router had chosen for a pin. The router
+chooses access points from the cells alone, without the wires above them.
+Moving the new cells whose pin shapes lay under start Metal2 (84 cells) and
+releasing the start nets left in the violations, 118 over three rounds, gave
+490. Judging the router's own access points instead, found in a session of
+their own, moved 103 cells and released 102 start nets, for 472. Sign-off's routing
+check then found 30 spacing violations and one short on Metal2 between
+released or new nets and held ones, because the held copy had lost the start
+wires' patches. The held nets now take their patches from the DEF, and a
+last detailed route of the whole database checks the assembled wiring. It
+moved no net on the development build, and sign-off counted 471 there with
+the routing rules clean.
 
 Picture
 ~~~~~~~
@@ -201,15 +243,16 @@ Antennas, stricter deck
 
 The stricter copy of the kit's antenna deck ran once on the ECO's GDS. It
 marks the two gates of release 1.1 at the same ratios (220.4 inside the SRAM
-of coefficient bank 6, 202.2 on the partition's hold8490/A) and one more:
-fanout4247/A, a start buffer on ``mosi``, at 200.3 (Metal3 198.8). The
-router moved ``mosi``'s Metal3 run during the ECO, and the pin's diode
-ANTENNA_110 joins that run only through a higher metal. The kit's own deck
-passes, and 200.3 is within the 220 that the tool notes let stand.
+of coefficient bank 6, 202.2 on the partition's hold8490/A) and nothing new.
+The first release 1.2 build also marked fanout4247/A on ``mosi`` at 200.3,
+because its router had moved that net's Metal3 run, which the held routing
+leaves as it was. The kit's own deck passes.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The testbench's load-cycle sweep cannot tell a write applied one core cycle
-early from the specified one (testbench read-me). No run holds an OUTPUT
-reset with a map pending, and no run has a map pending at a loss of lock.
+early from the specified one (testbench read-me). The held routing's
+choice of new-cell places judges the router's access points found before the
+move; the router may pick others after it, and the release rounds catch what
+that leaves.
