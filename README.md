@@ -155,8 +155,8 @@ simulation, the testbench, mutants and coverage under `signoff run --only`,
 the same three for ECO 1's patched copy, and both levels' flows through
 placement with their checks and `signoff run --early`, and ends with `ci: N
 passed, M failed`. A check that leaves no
-verdict counts as failed. A fresh clone of commit `8b48b76` with an empty
-HOME gave `ci: 19 passed, 0 failed` in 636 s.
+verdict counts as failed. A fresh clone of commit `20bdabe` with an empty
+HOME gave `ci: 19 passed, 0 failed` in 566 s.
 
 Each flow stage is a make target that is redone only when the content of its
 inputs changes (`make help` lists them). The main targets are:
