@@ -275,7 +275,6 @@ ci: ci-engine
 # Chip
 
 -include flow/ludlow/ludlow.mk
--include flow/eco1/eco1.mk
 -include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
@@ -287,17 +286,14 @@ ci: ci-engine
 SIGNOFF_RUN = signoff run signoff/$(1).toml --record | tee build/signoff_$(1).log; \
 	tail -n 1 build/signoff_$(1).log | grep -Eq "^SIGNOFF (PASS|OPEN)"
 
-.PHONY: signoff signoff-engine signoff-chip signoff-eco1 own-checks ir-drop ir-drop-after-signoff
-signoff: signoff-engine signoff-chip signoff-eco1 own-checks-eco1 ir-drop-eco1-after-signoff
+.PHONY: signoff signoff-engine signoff-chip own-checks ir-drop ir-drop-after-signoff
+signoff: signoff-engine signoff-chip own-checks ir-drop-after-signoff
 
 signoff-engine: $(ENGINE_BUILD)/6_eco.gds $(ENGINE_BUILD)/dst_engine.lef
 	$(call SIGNOFF_RUN,dst_engine)
 
 signoff-chip: signoff-engine $(CHIP_BUILD)/6_eco.gds
 	$(call SIGNOFF_RUN,ludlow)
-
-signoff-eco1: signoff-engine $(ECO_BUILD)/6_eco.gds $(ECO_BUILD)/design.json
-	$(call SIGNOFF_RUN,ludlow_eco1)
 
 own-checks: $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/3_place.odb
 	tests/fourstate/run.sh
@@ -310,30 +306,6 @@ own-checks: $(ENGINE_BUILD)/6_eco.odb $(CHIP_BUILD)/6_eco.odb $(CHIP_BUILD)/3_pl
 		--partition $(ENGINE_BUILD)/6_eco.odb --fill "$(call config_value,$(CHIP_CONFIG),fill_cells)"
 	$(FLOORPLAN_CHECK) --chip-config $(CHIP_CONFIG)
 	$(MAKE) --no-print-directory routed-layers routed-layers-fault pad-list-check
-
-# The project's own checks on release 1.2: the partition, and the chip as ECO 1 left it
-ECO_RTL_OVERRIDE = $(foreach file,register_file dsd_serializer decode_path ludlow,$(ECO_SOURCE)/rtl/$(file).sv)
-ECO_CHECK_ENV = SCAN_CHIP_NETLIST=$(ECO_BUILD)/6_eco.v SCAN_CHIP_CHAINS=$(ECO_BUILD)/scan_chains.txt \
-	FLAT_CHIP_STAGE=$(ECO_BUILD)/6_eco POWER_CHIP_NETLIST=$(ECO_BUILD)/6_eco.v \
-	POWER_CHIP_SPEF=$(ECO_BUILD)/6_eco.spef POWER_CHIP_ODB=$(ECO_BUILD)/6_eco.odb \
-	GATESIM_BENCH=$(ECO_SOURCE)/tb GATESIM_DESIGN=$(ECO_BUILD)/design.json \
-	GATESIM_WORKLOAD="+test=workload +samples=1000 +line_map=531402"
-
-.PHONY: own-checks-eco1 ir-drop-eco1-after-signoff
-own-checks-eco1: $(ENGINE_BUILD)/6_eco.odb $(ECO_BUILD)/6_eco.odb $(CHIP_BUILD)/3_place.odb $(ECO_BUILD)/design.json
-	RTL_OVERRIDE="$(ECO_RTL_OVERRIDE)" tests/fourstate/run.sh
-	tests/scan/run.sh partition
-	$(ECO_CHECK_ENV) tests/scan/run.sh chip
-	$(ECO_CHECK_ENV) tests/flat/run.sh
-	$(ECO_CHECK_ENV) tests/power/gatesim.sh
-	$(ECO_CHECK_ENV) tests/power/power.sh
-	$(OPENROAD_RUN) -python flow/check/utilization.py --chip $(ECO_BUILD)/6_eco.odb \
-		--partition $(ENGINE_BUILD)/6_eco.odb --fill "$(call config_value,$(CHIP_CONFIG),fill_cells)"
-	$(FLOORPLAN_CHECK) --chip-config $(CHIP_CONFIG)
-	$(MAKE) --no-print-directory routed-layers routed-layers-fault pad-list-check CHIP_BUILD=$(ECO_BUILD)
-
-ir-drop-eco1-after-signoff: signoff-engine own-checks-eco1
-	$(ECO_CHECK_ENV) tests/power/ir_drop.sh
 
 # The drop estimate adds the partition's own drop from its sign-off report,
 # so in a full sign-off it waits for that run and for the power estimate

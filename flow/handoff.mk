@@ -16,10 +16,10 @@ copy_to_handoff = @mkdir -p $(@D) && cp $< $@ && echo "handoff: $@ copied from $
 # Sign-off takes hours and runs outside make's stages, so these rules only
 # name the target that makes them.
 $(SIGNOFF_OUT)/%.spef:
-	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine, signoff-chip or signoff-eco1)"; exit 1
+	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine or signoff-chip)"; exit 1
 
 $(SIGNOFF_OUT)/%/report.json:
-	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine, signoff-chip or signoff-eco1)"; exit 1
+	@echo "handoff: $@ is missing, run the level's sign-off (make signoff-engine or signoff-chip)"; exit 1
 
 # ---------------------------------------------------------------------------
 # Partition
@@ -70,14 +70,11 @@ $(ENGINE_HANDOFF)/$(ENGINE_TOP)_%.sdc: $(HANDOFF)/stamps/engine_sdc_%
 # ---------------------------------------------------------------------------
 # Chip
 
-# Release 1.2 hands over the chip from ECO 1's database. Set these to the
-# release 1.1 stage (build/ludlow, flow/ludlow/config.tcl, ludlow, chip-gds
-# and signoff-chip) for release 1.1's views.
-HANDOFF_CHIP_BUILD ?= $(ECO_BUILD)
-HANDOFF_CHIP_CONFIG ?= $(ECO_CONFIG)
-HANDOFF_CHIP_SIGNOFF ?= ludlow_eco1
-HANDOFF_CHIP_GDS_TARGET ?= eco1-gds
-HANDOFF_CHIP_SIGNOFF_TARGET ?= signoff-eco1
+HANDOFF_CHIP_BUILD ?= $(CHIP_BUILD)
+HANDOFF_CHIP_CONFIG ?= $(CHIP_CONFIG)
+HANDOFF_CHIP_SIGNOFF ?= ludlow
+HANDOFF_CHIP_GDS_TARGET ?= chip-gds
+HANDOFF_CHIP_SIGNOFF_TARGET ?= signoff-chip
 
 CHIP_HANDOFF_LIBS := $(foreach corner,slow typ fast,$(CHIP_HANDOFF)/$(CHIP_TOP)_$(corner).lib)
 CHIP_HANDOFF_NETLISTS := $(CHIP_HANDOFF)/$(CHIP_TOP).v $(CHIP_HANDOFF)/$(CHIP_TOP)_pg.v

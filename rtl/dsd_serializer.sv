@@ -12,6 +12,8 @@ module dsd_serializer (
     input  logic        read_grant,
     input  logic        read_valid,
     input  logic [5:0]  read_sample,
+    input  logic [17:0] line_map,
+    output logic        sample_load,
     output logic [5:0]  dsd,
     output logic        dsdclk,
     output logic        playing,
@@ -37,6 +39,10 @@ module dsd_serializer (
     logic        out_clk;
     logic        out_load;
     logic [5:0]  dsd_next;
+    logic        silence_bit;
+    // Keep as a net, so that a routed release can put the map in front of
+    // the output multiplexer
+    (* keep *) logic [5:0] mapped_sample;
 
     // Start on OUT_START x 64 samples, at least one, or on a full buffer.
     // The ready margin keeps the level just short of 160 x 64, which would otherwise never start.
@@ -54,10 +60,20 @@ module dsd_serializer (
         read_request = running && run && !next_valid && !read_pending && (level != 14'd0)
                        && (phase != 5'd0) && (phase < 5'd28);
         out_load = boundary || stop;
+        sample_load = boundary;
+        silence_bit = SILENCE[~period];
+        // Give each line its channel, or silence for 6 and 7
+        for (int line = 0; line < 6; line++) begin
+            if (line_map[3 * line +: 3] < 3'd6) begin
+                mapped_sample[line] = next_sample[line_map[3 * line +: 3]];
+            end else begin
+                mapped_sample[line] = silence_bit;
+            end
+        end
         if (boundary && next_valid) begin
-            dsd_next = next_sample;
+            dsd_next = mapped_sample;
         end else if (boundary) begin
-            dsd_next = {6{SILENCE[~period]}};
+            dsd_next = {6{silence_bit}};
         end else begin
             dsd_next = '0;
         end

@@ -60,6 +60,8 @@ module ludlow (
     logic       pll_reset_bit;
     logic [2:0] soft_reset;
     logic [7:0] out_start;
+    logic [17:0] line_map;
+    logic       sample_load;
     logic       access_valid;
     logic       access_write;
     logic [6:0] access_address;
@@ -437,6 +439,7 @@ module ludlow (
         .decode_error_event (decode_error_event),
         .bit_event          (bit_event),
         .lock_lost          (lock_lost),
+        .sample_load        (sample_load),
         .run                (run),
         .clk_sel            (clk_sel),
         .pll_reset          (pll_reset_bit),
@@ -444,6 +447,7 @@ module ludlow (
         .divn               (divn),
         .divm               (divm),
         .out_start          (out_start),
+        .line_map           (line_map),
         .irq                (irq)
     );
 
@@ -465,6 +469,8 @@ module ludlow (
         .dsdclk             (dsdclk),
         .run                (run),
         .out_start          (out_start),
+        .line_map           (line_map),
+        .sample_load        (sample_load),
         .busy               (busy),
         .playing            (playing),
         .frame_done_event   (frame_done_event),

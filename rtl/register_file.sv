@@ -22,6 +22,7 @@ module register_file (
     input  logic       decode_error_event,
     input  logic       bit_event,
     input  logic       lock_lost,
+    input  logic       sample_load,
     output logic       run,
     output logic       clk_sel,
     output logic       pll_reset,
@@ -29,6 +30,7 @@ module register_file (
     output logic [5:0] divn,
     output logic [1:0] divm,
     output logic [7:0] out_start,
+    output logic [17:0] line_map,
     output logic       irq
 );
 
@@ -49,6 +51,10 @@ module register_file (
     localparam logic [6:0] ADDR_BITS_2 = 7'h0E;
     localparam logic [6:0] ADDR_BITS_3 = 7'h0F;
     localparam logic [6:0] ADDR_OUT_START = 7'h10;
+    localparam logic [6:0] ADDR_LINE_MAP0 = 7'h11;
+    localparam logic [6:0] ADDR_LINE_MAP1 = 7'h12;
+    localparam logic [6:0] ADDR_LINE_MAP2 = 7'h13;
+    localparam logic [17:0] LINE_MAP_RESET = {3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
     localparam logic [7:0] CHIP_ID = 8'h4C;
 
     logic        write;
@@ -69,6 +75,14 @@ module register_file (
     logic [31:0] decoded_bits;
     logic [31:0] cycles_snapshot;
     logic [31:0] bits_snapshot;
+    logic        map_clk;
+    logic        map_pending;
+    logic [17:0] map_held;
+    logic [17:0] map_applied;
+    logic [7:0]  base_read_data;
+    // Keep as a net, so that a routed release can take the map's read data
+    // without the rest of the read multiplexer
+    (* keep *) logic [7:0] map_read_data;
 
     assign write = access_valid & access_write;
 
@@ -109,6 +123,7 @@ module register_file (
             pll_reset <= 1'b1;
             soft_reset <= 3'd0;
             out_start <= 8'h10;
+            map_held <= LINE_MAP_RESET;
         end else begin
             if (access_address == ADDR_CONTROL) begin
                 run <= run_next;
@@ -121,8 +136,45 @@ module register_file (
             if (access_address == ADDR_OUT_START) begin
                 out_start <= access_data;
             end
+            if (access_address == ADDR_LINE_MAP0) begin
+                map_held[5:0] <= {access_data[6:4], access_data[2:0]};
+            end
+            if (access_address == ADDR_LINE_MAP1) begin
+                map_held[11:6] <= {access_data[6:4], access_data[2:0]};
+            end
+            if (access_address == ADDR_LINE_MAP2) begin
+                map_held[17:12] <= {access_data[6:4], access_data[2:0]};
+            end
         end
     end
+
+    // Apply the held line map at the sample load after a LINE_MAP2 write.
+    // A write in the load cycle itself keeps the map pending for the next load.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_pending <= 1'b0;
+        end else begin
+            map_pending <= (map_pending & ~sample_load) | (write && access_address == ADDR_LINE_MAP2);
+        end
+    end
+
+    clock_gate u_map_gate (
+        .clk         (clk),
+        .enable      (sample_load & map_pending),
+        .test_enable (scan_en),
+        .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_applied <= LINE_MAP_RESET;
+        end else begin
+            map_applied <= map_held;
+        end
+    end
+
+    // The load that applies the map already uses it
+    assign line_map = map_pending ? map_held : map_applied;
 
     // Keep these through a loss of lock
     always_ff @(posedge write_clk or negedge rst_chip_n) begin
@@ -223,24 +275,35 @@ module register_file (
     // Select the read data
     always_comb begin
         case (access_address)
-            ADDR_ID: read_data = CHIP_ID;
-            ADDR_CONTROL: read_data = {5'd0, pll_reset, clk_sel, run};
-            ADDR_SOFT_RESET: read_data = {5'd0, soft_reset};
-            ADDR_PLL_DIV: read_data = {divm, divn};
-            ADDR_STATUS: read_data = {2'd0, resetting, playing, busy, run, pll_active, lock};
-            ADDR_IRQ_ENABLE: read_data = {2'd0, irq_enable};
-            ADDR_IRQ_STATUS: read_data = {2'd0, irq_status};
-            ADDR_CYCLES_0: read_data = cycles_snapshot[7:0];
-            ADDR_CYCLES_1: read_data = cycles_snapshot[15:8];
-            ADDR_CYCLES_2: read_data = cycles_snapshot[23:16];
-            ADDR_CYCLES_3: read_data = cycles_snapshot[31:24];
-            ADDR_BITS_0: read_data = bits_snapshot[7:0];
-            ADDR_BITS_1: read_data = bits_snapshot[15:8];
-            ADDR_BITS_2: read_data = bits_snapshot[23:16];
-            ADDR_BITS_3: read_data = bits_snapshot[31:24];
-            ADDR_OUT_START: read_data = out_start;
-            default: read_data = 8'd0;
+            ADDR_LINE_MAP0: map_read_data = {1'b0, map_held[5:3], 1'b0, map_held[2:0]};
+            ADDR_LINE_MAP1: map_read_data = {1'b0, map_held[11:9], 1'b0, map_held[8:6]};
+            ADDR_LINE_MAP2: map_read_data = {1'b0, map_held[17:15], 1'b0, map_held[14:12]};
+            default: map_read_data = 8'd0;
         endcase
     end
+
+    always_comb begin
+        case (access_address)
+            ADDR_ID: base_read_data = CHIP_ID;
+            ADDR_CONTROL: base_read_data = {5'd0, pll_reset, clk_sel, run};
+            ADDR_SOFT_RESET: base_read_data = {5'd0, soft_reset};
+            ADDR_PLL_DIV: base_read_data = {divm, divn};
+            ADDR_STATUS: base_read_data = {2'd0, resetting, playing, busy, run, pll_active, lock};
+            ADDR_IRQ_ENABLE: base_read_data = {2'd0, irq_enable};
+            ADDR_IRQ_STATUS: base_read_data = {2'd0, irq_status};
+            ADDR_CYCLES_0: base_read_data = cycles_snapshot[7:0];
+            ADDR_CYCLES_1: base_read_data = cycles_snapshot[15:8];
+            ADDR_CYCLES_2: base_read_data = cycles_snapshot[23:16];
+            ADDR_CYCLES_3: base_read_data = cycles_snapshot[31:24];
+            ADDR_BITS_0: base_read_data = bits_snapshot[7:0];
+            ADDR_BITS_1: base_read_data = bits_snapshot[15:8];
+            ADDR_BITS_2: base_read_data = bits_snapshot[23:16];
+            ADDR_BITS_3: base_read_data = bits_snapshot[31:24];
+            ADDR_OUT_START: base_read_data = out_start;
+            default: base_read_data = 8'd0;
+        endcase
+    end
+
+    assign read_data = base_read_data | map_read_data;
 
 endmodule

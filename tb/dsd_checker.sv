@@ -10,6 +10,7 @@ module dsd_checker (
   localparam int LOCK_LENGTH = 64;
   localparam int SEEK_LIMIT = 20000;
   localparam logic [7:0] SILENCE = 8'h69;
+  localparam logic [17:0] MAP_RESET = {3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
   typedef enum int {
     MODE_STRICT,
@@ -44,6 +45,23 @@ module dsd_checker (
   logic [5:0] window [0:LOCK_LENGTH-1];
   bit locked;
   int locked_at;
+  int silent_only;
+
+  // Line map in force, three bits a line from line 0, and the changes to come.
+  // A change in the queue takes effect at played sample map_change_at, and a
+  // start map at the next start.
+  logic [17:0] line_map;
+  int map_change_at [$];
+  logic [17:0] map_change [$];
+  logic [17:0] start_map;
+  bit start_map_pending;
+
+  // A map change due at either_at or the sample after it, which the lines
+  // decide. either_outcome gives 0 or 1 for the sample that took it, -1 when
+  // both maps give the same lines at either_at, and -2 when neither does.
+  int either_at;
+  logic [17:0] either_map;
+  int either_outcome;
 
   // Results, on the lines in compare_mask
   logic [5:0] compare_mask;
@@ -88,6 +106,12 @@ module dsd_checker (
     seek_at = -1;
     locked = 1'b0;
     locked_at = 0;
+    silent_only = 0;
+    line_map = MAP_RESET;
+    start_map = MAP_RESET;
+    start_map_pending = 1'b0;
+    either_at = -1;
+    either_outcome = -2;
     compare_mask = 6'h3f;
     compared = 0;
     mismatches = 0;
@@ -121,6 +145,63 @@ module dsd_checker (
   function automatic logic [5:0] silence(input int s);
     return SILENCE[7 - (s % 8)] ? 6'h3f : 6'h00;
   endfunction
+
+  // Lines for a sample's channels under a map in period p of a start.
+  // A field of 6 or 7 gives the silence pattern in the phase of the period.
+  function automatic logic [5:0] map_lines(input logic [17:0] map, input logic [5:0] channels, input int p);
+    logic [5:0] lines;
+    logic [2:0] field;
+    for (int line = 0; line < 6; line++) begin
+      field = map[3 * line +: 3];
+      lines[line] = (field < 3'd6) ? channels[field] : SILENCE[7 - (p % 8)];
+    end
+    return lines;
+  endfunction
+
+  function automatic logic [5:0] on_lines(input logic [5:0] channels, input int p);
+    return map_lines(line_map, channels, p);
+  endfunction
+
+  // Schedule a line map from played sample first on
+  task automatic map_from(input int first, input logic [17:0] map);
+    map_change_at.push_back(first);
+    map_change.push_back(map);
+  endtask
+
+  // Schedule a line map from played sample first or the one after it
+  task automatic map_either(input int first, input logic [17:0] map);
+    either_at = first;
+    either_map = map;
+    either_outcome = -2;
+  endtask
+
+  // Take the map of map_either at the sample whose lines show it
+  task automatic decide_either(input logic [5:0] value);
+    logic [5:0] old_lines;
+    logic [5:0] new_lines;
+    old_lines = on_lines(expected[played + offset], played);
+    new_lines = map_lines(either_map, expected[played + offset], played);
+    if (new_lines === value && old_lines === value) begin
+      either_outcome = -1;
+      line_map = either_map;
+    end else if (new_lines === value) begin
+      either_outcome = 0;
+      line_map = either_map;
+    end else if (old_lines === value) begin
+      either_outcome = 1;
+      map_from(played + 1, either_map);
+    end else begin
+      either_outcome = -2;
+      line_map = either_map;
+    end
+    either_at = -1;
+  endtask
+
+  // Schedule a line map from sample 0 of the next start
+  task automatic map_at_start(input logic [17:0] map);
+    start_map = map;
+    start_map_pending = 1'b1;
+  endtask
 
   // Read a case's played samples
   task automatic load(input string name);
@@ -219,23 +300,26 @@ module dsd_checker (
     bit explained;
     explained = 1'b0;
     foreach (candidates[i]) begin
-      if (expected[candidates[i]] === value)
+      if (on_lines(expected[candidates[i]], played) === value)
         survivors.push_back(candidates[i] + 1);
     end
     candidates = survivors;
     if (candidates.size() > 0)
       explained = 1'b1;
     if (old_alive) begin
-      if (expected[old_next] === value) begin
+      if (on_lines(expected[old_next], played) === value) begin
         explained = 1'b1;
         old_next++;
       end else begin
         old_alive = 1'b0;
       end
     end
-    if (value === silence(played))
+    if (value === silence(played)) begin
+      if (!explained)
+        silent_only++;
       explained = 1'b1;
-    if (expected[seek_target] === value) begin
+    end
+    if (on_lines(expected[seek_target], played) === value) begin
       candidates.push_back(seek_target + 1);
       explained = 1'b1;
     end
@@ -276,7 +360,7 @@ module dsd_checker (
       for (int k = find_low; k <= find_high && mode == MODE_FIND; k++) begin
         match = 1'b1;
         for (int n = 0; n < LOCK_LENGTH && match; n++)
-          match = (expected[k + n] === window[n]);
+          match = (on_lines(expected[k + n], n) === window[n]);
         if (match)
           lock_to(k + LOCK_LENGTH);
       end
@@ -292,6 +376,26 @@ module dsd_checker (
   endtask
 
   task automatic take_sample(input logic [5:0] value);
+    // Apply the line map due at this sample
+    if (played == 0 && start_map_pending) begin
+      line_map = start_map;
+      start_map_pending = 1'b0;
+      $display("[%0.3f us] dsd: line map 0x%05x from sample 0 of the start", $realtime / 1000.0, line_map);
+    end
+    while (map_change_at.size() > 0 && map_change_at[0] <= played) begin
+      if (map_change_at[0] < played) begin
+        errors++;
+        $display("[%0.3f us] ERROR dsd: line map change for sample %0d scheduled after it played",
+                 $realtime / 1000.0, map_change_at[0]);
+      end
+      line_map = map_change.pop_front();
+      void'(map_change_at.pop_front());
+      $display("[%0.3f us] dsd: line map 0x%05x from sample %0d", $realtime / 1000.0, line_map, played);
+    end
+
+    if (either_at >= 0 && played == either_at && mode == MODE_STRICT)
+      decide_either(value);
+
     if (mode == MODE_STRICT && seek_at >= 0 && played == seek_at) begin
       old_next = played + offset;
       mode = MODE_SEEK;
@@ -301,7 +405,7 @@ module dsd_checker (
     case (mode)
       MODE_STRICT: begin
         if (played >= check_from && played < check_to)
-          compare_sample(value, expected[played + offset], played + offset);
+          compare_sample(value, on_lines(expected[played + offset], played), played + offset);
         else if (played >= silence_from && played < silence_to)
           compare_sample(value, silence(played), -1);
       end

@@ -17,8 +17,14 @@ module ludlow_tb;
   localparam logic [6:0] REG_SNAPSHOT = 7'h07;
   localparam logic [6:0] REG_DECODE_CYCLES = 7'h08;
   localparam logic [6:0] REG_OUT_START = 7'h10;
+  localparam logic [6:0] REG_LINE_MAP0 = 7'h11;
+  localparam logic [6:0] REG_LINE_MAP1 = 7'h12;
+  localparam logic [6:0] REG_LINE_MAP2 = 7'h13;
 
   localparam logic [7:0] CHIP_ID = 8'h4c;
+
+  // Line map after reset, channel c on line c
+  localparam logic [17:0] MAP_RESET = {3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
   // REFCLK period in scan shift
   localparam real SCAN_PERIOD_NS = 50.0;
@@ -372,6 +378,8 @@ module ludlow_tb;
     int count;
     int frames_end;
     logic [7:0] irq_status;
+    string map_digits;
+    logic [17:0] map;
 
     source.load("workload");
     frames_end = source.count;
@@ -386,6 +394,15 @@ module ludlow_tb;
     dsd_check.check_strict(0, 0, count);
     dsd_check.seek(count, 1'b0, samples, count);
     power_up();
+
+    // A line map given with +line_map applies from sample 0
+    if ($value$plusargs("line_map=%s", map_digits)) begin
+      map = map_of(map_digits);
+      write_map(REG_LINE_MAP0, map);
+      expect_map(map, "LINE_MAP before RUN");
+      dsd_check.map_at_start(map);
+      note($sformatf("line map %s", map_text(map)));
+    end
     bring_up(8'h04, 8'h01);
 
     // Measure while the engine decodes the first frame
@@ -443,6 +460,9 @@ module ludlow_tb;
         3: want = pll_div;
         4: want = (control == 8'h02) ? (ST_LOCK | ST_PLL_ACTIVE) : 8'h00;
         16: want = 8'h10;
+        17: want = 8'h10;
+        18: want = 8'h32;
+        19: want = 8'h54;
         default: want = 8'h00;
       endcase
       if (spi.read_data[a] !== want)
@@ -451,10 +471,10 @@ module ludlow_tb;
     end
 
     // Unlisted addresses read 0 and ignore writes, ID ignores writes
-    spi.write(7'h11, 8'hff);
+    spi.write(7'h14, 8'hff);
     spi.write(7'h7f, 8'ha5);
     spi.write(REG_ID, 8'h00);
-    expect_reg(7'h11, 8'h00, 8'hff, "unlisted address 0x11");
+    expect_reg(7'h14, 8'h00, 8'hff, "unlisted address 0x14");
     expect_reg(7'h20, 8'h00, 8'hff, "unlisted address 0x20");
     expect_reg(7'h7f, 8'h00, 8'hff, "unlisted address 0x7f");
     expect_reg(REG_ID, CHIP_ID, 8'hff, "ID after a write");
@@ -482,14 +502,39 @@ module ludlow_tb;
     if ((spi.read_data[2] & 8'hfc) !== 8'h00)
       fail($sformatf("burst write on %s: STATUS reads 0x%02x after a write", clock, spi.read_data[2]));
 
-    // Burst write running into unlisted addresses
-    spi.write_data[0] = 8'h5a;
+    // Bits 3 and 7 of each LINE_MAP register read 0 and ignore writes
+    for (int n = 0; n < 3; n++) begin
+      logic [6:0] address;
+      address = REG_LINE_MAP0 + 7'(n);
+      spi.write(address, 8'hff);
+      expect_reg(address, 8'h77, 8'hff, "LINE_MAP after 0xff");
+      spi.write(address, 8'h88);
+      expect_reg(address, 8'h00, 8'hff, "LINE_MAP after 0x88");
+      spi.write(address, 8'h5a);
+      expect_reg(address, 8'h52, 8'hff, "LINE_MAP after 0x5a");
+      spi.write(address, 8'ha5);
+      expect_reg(address, 8'h25, 8'hff, "LINE_MAP after 0xa5");
+    end
+
+    // LINE_MAP0 and LINE_MAP1 read back as held, then take their reset values
+    spi.write_data[0] = 8'h43;
+    spi.write_data[1] = 8'h06;
+    spi.write_burst(REG_LINE_MAP0, 2);
+    expect_map({3'd2, 3'd5, 3'd0, 3'd6, 3'd4, 3'd3}, "LINE_MAP0 and LINE_MAP1 held");
+    spi.write_data[0] = 8'h10;
+    spi.write_data[1] = 8'h32;
+    spi.write_burst(REG_LINE_MAP0, 2);
+
+    // Burst write running from LINE_MAP2 into unlisted addresses. LINE_MAP2
+    // gets its reset value, so that the map it makes pending is the reset order.
+    spi.write(REG_OUT_START, 8'h5a);
+    spi.write_data[0] = 8'h54;
     spi.write_data[1] = 8'hff;
     spi.write_data[2] = 8'hff;
-    spi.write_burst(REG_OUT_START, 3);
-    spi.read_burst(REG_OUT_START, 3);
-    if (spi.read_data[0] !== 8'h5a || spi.read_data[1] !== 8'h00 || spi.read_data[2] !== 8'h00)
-      fail($sformatf("burst at 0x10 on %s reads 0x%02x 0x%02x 0x%02x, expected 0x5a 0x00 0x00", clock,
+    spi.write_burst(REG_LINE_MAP2, 3);
+    spi.read_burst(REG_LINE_MAP2, 3);
+    if (spi.read_data[0] !== 8'h54 || spi.read_data[1] !== 8'h00 || spi.read_data[2] !== 8'h00)
+      fail($sformatf("burst at 0x13 on %s reads 0x%02x 0x%02x 0x%02x, expected 0x54 0x00 0x00", clock,
                      spi.read_data[0], spi.read_data[1], spi.read_data[2]));
 
     // A data byte cut short is discarded
@@ -711,11 +756,18 @@ module ludlow_tb;
   task automatic run_reset_decode();
     int frame2;
     logic [7:0] irq_status;
+    logic [17:0] map;
 
     load_case("workload");
     frame2 = source.frame_start[1];
     dsd_check.check_strict(0, 0, dsd_check.expected_count);
     power_up();
+
+    // Reorder, repeat and silence lines from sample 0
+    map = map_of("736035");
+    write_map(REG_LINE_MAP0, map);
+    dsd_check.map_at_start(map);
+    note($sformatf("line map %s", map_text(map)));
     bring_up(8'h04, 8'h01);
 
     // Reset once output has started, while frame 1's bytes still arrive.
@@ -727,12 +779,17 @@ module ludlow_tb;
     soft_reset(SR_DECODE, 3000.0, 1'b1, frame2);
     while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
       #1000.0;
+    note($sformatf("frame 1 played %0d samples, frame 2 from period %0d, %0d periods of silence alone",
+                   dsd_check.old_next, dsd_check.locked_at, dsd_check.silent_only));
+    if (dsd_check.silent_only == 0)
+      fail("no underflow silence on every line between the frames");
     spi.read(REG_IRQ_STATUS, irq_status);
     if ((irq_status & (IRQ_STRAY_BYTES | IRQ_HEADER_ERROR | IRQ_DECODE_ERROR)) !== 8'h00)
       fail($sformatf("IRQ_STATUS 0x%02x after the DECODE reset: bytes dropped after a reset set nothing",
                      irq_status));
     if ((irq_status & IRQ_UNDERFLOW) === 8'h00)
       fail("no UNDERFLOW while frame 2 restarted");
+    expect_map(map, "LINE_MAP after the underflow");
   endtask
 
   // Frame 2 is held back until the reset is held, and then only its first
@@ -744,7 +801,17 @@ module ludlow_tb;
   task automatic run_reset_output();
     int frame2;
     int next;
+    int starts;
+    logic [17:0] first_map;
+    logic [17:0] second_map;
+    logic [17:0] written_map;
+    logic [17:0] pending_map;
+    int restart_index;
 
+    first_map = map_of("315024");
+    second_map = map_of("442170");
+    written_map = map_of("520413");
+    pending_map = map_of("524013");
     load_case("workload");
     frame2 = source.frame_start[1];
     source.limit = frame2;
@@ -752,6 +819,9 @@ module ludlow_tb;
     power_up();
     bring_up(8'h04, 8'h01);
 
+    // Apply a map in mid-traffic, which the OUTPUT reset must keep
+    wait_played(200);
+    write_map_playing(REG_LINE_MAP0, first_map);
     wait_played(1000);
     wait_moved(frame2);
     dsd_check.allow_stop = 1'b1;
@@ -772,14 +842,66 @@ module ludlow_tb;
     if (dsd_check.running)
       fail("DSDCLK running while the OUTPUT reset is held");
     expect_reg(REG_STATUS, 8'h00, ST_PLAYING, "STATUS.PLAYING while the OUTPUT reset is held");
+    expect_map(first_map, "LINE_MAP with the OUTPUT reset held");
+    starts = dsd_check.starts;
     dsd_check.allow_start = 1'b1;
     dsd_check.allow_stop = 1'b0;
     spi.write(REG_SOFT_RESET, 8'h00);
+
+    // The first transfer after the release writes LINE_MAP0, which is only held
+    spi.write(REG_LINE_MAP0, map_byte(second_map, 0));
+    if (dsd_check.starts != starts)
+      fail("output restarted before the LINE_MAP0 write after the release");
     poll_reg(REG_STATUS, ST_RESETTING, 8'h00, 20000.0, "STATUS.RESETTING after the release write");
-    note("reset released");
+    note("reset released, LINE_MAP0 written");
     source.limit = source.count;
+    while (!(dsd_check.locked && dsd_check.played >= dsd_check.locked_at + 164))
+      #1000.0;
+    note($sformatf("restart plays line map %s", map_text(first_map)));
+
+    // LINE_MAP1 and LINE_MAP2 complete a map with the held LINE_MAP0
+    write_map_playing(REG_LINE_MAP1, second_map);
+    if (dsd_check.played + 200 > dsd_check.check_to)
+      fail("too few compared samples left after the map write");
     while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
       #1000.0;
+
+    // Second OUTPUT reset with a map pending
+    dsd_check.allow_stop = 1'b1;
+    dsd_check.allow_start = 1'b0;
+    note($sformatf("second OUTPUT reset at sample %0d", dsd_check.played));
+    spi.write(REG_SOFT_RESET, SR_OUTPUT);
+    poll_reg(REG_STATUS, ST_RESETTING, 8'h00, 20000.0, "STATUS.RESETTING after the second reset write");
+    next = dsd_check.played + dsd_check.offset;
+    dsd_check.find(next, min_int(next + 16384, dsd_check.expected_count - 64), samples);
+
+    // A LINE_MAP1 write after the LINE_MAP2 write changes the pending map,
+    // because the load applies the values held at that load
+    write_map(REG_LINE_MAP0, written_map);
+    spi.write(REG_LINE_MAP1, map_byte(pending_map, 1));
+    note($sformatf("line map %s pending, written as %s", map_text(pending_map), map_text(written_map)));
+    wait_ns(5000.0);
+    if (dsd_check.running)
+      fail("DSDCLK running while the second OUTPUT reset is held");
+    expect_reg(REG_STATUS, 8'h00, ST_PLAYING, "STATUS.PLAYING while the second OUTPUT reset is held");
+    expect_map(pending_map, "LINE_MAP with a map pending under the OUTPUT reset");
+
+    dsd_check.map_at_start(pending_map);
+    dsd_check.allow_start = 1'b1;
+    dsd_check.allow_stop = 1'b0;
+    spi.write(REG_SOFT_RESET, 8'h00);
+    poll_reg(REG_STATUS, ST_RESETTING, 8'h00, 20000.0, "STATUS.RESETTING after the second release write");
+    note("second reset released");
+    while (!(dsd_check.locked && dsd_check.played >= dsd_check.check_to))
+      #1000.0;
+
+    // Sample 0 shows the rule only where the two maps give different lines
+    restart_index = dsd_check.locked_at + dsd_check.offset;
+    if (dsd_check.map_lines(pending_map, dsd_check.expected[restart_index], 0)
+        === dsd_check.map_lines(second_map, dsd_check.expected[restart_index], 0))
+      fail("sample 0 of the second restart gives the same lines under both maps");
+    else
+      note($sformatf("sample 0 of the second restart plays line map %s", map_text(pending_map)));
   endtask
 
   // Pins that stay low in test mode while the registers hold their reset
@@ -824,13 +946,21 @@ module ludlow_tb;
     int frame2;
     int starts;
     logic [7:0] value;
+    logic [17:0] first_map;
+    logic [17:0] second_map;
 
+    first_map = map_of("053412");
+    second_map = map_of("521730");
     load_case("workload");
     frame2 = source.frame_start[1];
     dsd_check.check_strict(0, 0, dsd_check.expected_count);
     power_up();
     spi.write(REG_IRQ_ENABLE, 8'h3f);
     bring_up(8'h48, 8'h01);
+
+    // Apply a map, which RST_N must return to the reset order
+    wait_played(200);
+    write_map_playing(REG_LINE_MAP0, first_map);
 
     // Assert RST_N off any clock edge
     wait_played(1000);
@@ -849,20 +979,28 @@ module ludlow_tb;
     // Offer frame 1's last seven bytes first, which the ring drops
     source.jump(frame2 - 7);
     dsd_check.check_strict(frame_sample(1), 0, samples);
+    dsd_check.map_at_start(MAP_RESET);
     wait_ns(1000.0);
 
-    // First transfer 1 us after release
+    // First transfer 1 us after release, to OUT_START and the held LINE_MAP0
+    // and LINE_MAP1
     rst_n = 1'b1;
     note("RST_N released");
     wait_ns(1000.0);
-    spi.write(REG_OUT_START, 8'h01);
-    spi.read_burst(REG_ID, 17);
-    for (int a = 0; a < 17; a++) begin
+    spi.write_data[0] = 8'h01;
+    spi.write_data[1] = map_byte(second_map, 0);
+    spi.write_data[2] = map_byte(second_map, 1);
+    spi.write_burst(REG_OUT_START, 3);
+    spi.read_burst(REG_ID, 20);
+    for (int a = 0; a < 20; a++) begin
       case (a)
         0: value = CHIP_ID;
         1: value = 8'h04;
         3: value = 8'h04;
         16: value = 8'h01;
+        17: value = map_byte(second_map, 0);
+        18: value = map_byte(second_map, 1);
+        19: value = 8'h54;
         default: value = 8'h00;
       endcase
       if (spi.read_data[a] !== value)
@@ -877,12 +1015,17 @@ module ludlow_tb;
         fail($sformatf("counter byte %0d reads 0x%02x after RST_N", n, spi.read_data[n]));
     end
 
-    // Frame 2 from the first byte SREADY allows
+    // Frame 2 from the first byte SREADY allows, in the reset order
     dsd_check.allow_stop = 1'b0;
     watch_first_byte(source.moved);
     bring_up(8'h04, 8'h01);
     while (dsd_check.starts == starts)
       #1000.0;
+    wait_played(200);
+    note("frame 2 plays in the reset order");
+
+    // LINE_MAP2 applies the map with the first transfer's values
+    write_map_playing(REG_LINE_MAP2, second_map);
     wait_played(samples);
     expect_reg(REG_IRQ_STATUS, 8'h00, IRQ_STRAY_BYTES | IRQ_HEADER_ERROR | IRQ_DECODE_ERROR,
                "IRQ_STATUS after bytes dropped after RST_N");
@@ -1091,6 +1234,10 @@ module ludlow_tb;
     power_up();
     bring_up(8'h04, 8'h01);
 
+    // Line maps while frame 1 plays and the ring fills
+    play_line_maps();
+    sweep_map_load();
+
     wait_stall(4000000.0, stalled);
     check_ring_full(stalled);
     expect_reg(REG_STATUS, ST_BUSY, ST_BUSY, "STATUS.BUSY with the ring full");
@@ -1106,7 +1253,15 @@ module ludlow_tb;
   // lock_loss: LOCK falls with the PLL selected
 
   task automatic run_lock_loss();
+    string map_digits;
+    logic [17:0] map;
+    logic [17:0] pending_map;
+    bit with_map;
+    int frame2;
+    int starts;
+
     load_case("workload");
+    frame2 = source.frame_start[1];
     dsd_check.check_strict(0, 0, dsd_check.expected_count);
     power_up();
     spi.write(REG_IRQ_ENABLE, 8'h21);
@@ -1116,9 +1271,32 @@ module ludlow_tb;
     if (unlock_ns < $realtime)
       fail("+pll_unlock_ns falls before bring-up has finished");
 
+    // A line map given with +line_map is applied before the loss
+    with_map = $value$plusargs("line_map=%s", map_digits);
+    if (with_map) begin
+      map = map_of(map_digits);
+      pending_map = map_of("304152");
+      wait_played(100);
+      write_map_playing(REG_LINE_MAP0, map);
+      wait_played(dsd_check.played + 100);
+
+      // OUTPUT reset held through the loss, with a map pending
+      dsd_check.allow_stop = 1'b1;
+      dsd_check.allow_start = 1'b0;
+      note($sformatf("OUTPUT reset at sample %0d", dsd_check.played));
+      spi.write(REG_SOFT_RESET, SR_OUTPUT);
+      poll_reg(REG_STATUS, ST_RESETTING, 8'h00, 20000.0, "STATUS.RESETTING after the reset write");
+      write_map(REG_LINE_MAP0, pending_map);
+      expect_map(pending_map, "LINE_MAP pending before the loss of lock");
+      note($sformatf("line map %s pending", map_text(pending_map)));
+      if (unlock_ns - 1000.0 < $realtime)
+        fail("+pll_unlock_ns falls before the line map is pending");
+    end
+
     if (unlock_ns - 1000.0 > $realtime)
       wait_ns(unlock_ns - 1000.0 - $realtime);
     note($sformatf("%0d samples played before the loss of lock", dsd_check.played));
+    starts = dsd_check.starts;
 
     // A PLL that runs fast as it unlocks shortens DSDCLK until the switch
     dsd_check.allow_stop = 1'b1;
@@ -1157,6 +1335,238 @@ module ludlow_tb;
     expect_reg(REG_IRQ_STATUS, 8'h00, 8'hff, "IRQ_STATUS after clearing LOCK_LOST");
     check_irq_pin(1'b0, "IRQ after clearing LOCK_LOST");
     wait_ns(5000.0);
+    if (!with_map)
+      return;
+
+    // The loss returned the map to the reset order
+    expect_map(MAP_RESET, "LINE_MAP after the loss of lock");
+
+    // Bring-up again, frame 2 from its first byte in the reset order
+    source.jump(frame2);
+    dsd_check.check_strict(frame_sample(1), 0, samples);
+    dsd_check.map_at_start(MAP_RESET);
+    dsd_check.allow_stop = 1'b0;
+    dsd_check.check_period = 1'b1;
+    bring_up(8'h48, 8'h01);
+
+    // The first transfer after the bring-up holds LINE_MAP0 and LINE_MAP1.
+    // A pending flag kept through the loss would put them on the lines at
+    // sample 0, so the write must end before the start.
+    spi.write_data[0] = map_byte(map, 0);
+    spi.write_data[1] = map_byte(map, 1);
+    spi.write_burst(REG_LINE_MAP0, 2);
+    if (dsd_check.starts != starts)
+      fail("output started before the LINE_MAP0 and LINE_MAP1 write after the bring-up");
+    while (dsd_check.starts == starts)
+      #1000.0;
+    wait_played(200);
+    note("frame 2 plays in the reset order");
+
+    // A LINE_MAP2 write applies the whole map
+    write_map_playing(REG_LINE_MAP2, map);
+    wait_played(samples);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Line map
+
+  // Map from six digits, the channel of line 0 first, 6 or 7 for silence
+  function automatic logic [17:0] map_of(input string digits);
+    logic [17:0] map;
+    map = MAP_RESET;
+    for (int line = 0; line < 6 && line < digits.len(); line++)
+      map[3 * line +: 3] = 3'(digits.getc(line) - 8'h30);
+    return map;
+  endfunction
+
+  function automatic string map_text(input logic [17:0] map);
+    string text;
+    text = "";
+    for (int line = 0; line < 6; line++)
+      text = {text, $sformatf("%0d", map[3 * line +: 3])};
+    return text;
+  endfunction
+
+  // Value of LINE_MAP0, 1 or 2 for a map
+  function automatic logic [7:0] map_byte(input logic [17:0] map, input int n);
+    return {1'b0, map[6 * n + 3 +: 3], 1'b0, map[6 * n +: 3]};
+  endfunction
+
+  // Write the map's bytes from one LINE_MAP register through LINE_MAP2
+  task automatic write_map(input logic [6:0] first, input logic [17:0] map);
+    int count;
+    count = int'(REG_LINE_MAP2) - int'(first) + 1;
+    for (int n = 0; n < count; n++)
+      spi.write_data[n] = map_byte(map, int'(first) - int'(REG_LINE_MAP0) + n);
+    spi.write_burst(first, count);
+  endtask
+
+  task automatic expect_map(input logic [17:0] map, input string what);
+    spi.read_burst(REG_LINE_MAP0, 3);
+    for (int n = 0; n < 3; n++) begin
+      if (spi.read_data[n] !== map_byte(map, n))
+        fail($sformatf("%s: LINE_MAP%0d reads 0x%02x, expected 0x%02x", what, n, spi.read_data[n],
+                       map_byte(map, n)));
+    end
+  endtask
+
+  function automatic real dsd_period_ns();
+    return 8.0 * period_ns;
+  endfunction
+
+  // Start a burst write so that its last SCLK edge comes offset_ns after a
+  // DSDCLK fall. That edge is 50 ns before the end of the last byte.
+  task automatic burst_after_fall(input logic [6:0] address, input int count, input real offset_ns);
+    real lead;
+    lead = offset_ns - (800.0 * (count + 1) - 50.0);
+    while (lead < 0.0)
+      lead += dsd_period_ns();
+    @(negedge DSDCLK);
+    wait_ns(lead);
+    spi.write_burst(address, count);
+  endtask
+
+  // Write the map from one LINE_MAP register through LINE_MAP2 while the
+  // output plays. The last SCLK edge comes 40 ns after a DSDCLK fall, so the
+  // write completes well inside that period, and the next load applies the
+  // map to the sample after the one on the lines.
+  task automatic write_map_playing(input logic [6:0] first, input logic [17:0] map);
+    int count;
+    count = int'(REG_LINE_MAP2) - int'(first) + 1;
+    for (int n = 0; n < count; n++)
+      spi.write_data[n] = map_byte(map, int'(first) - int'(REG_LINE_MAP0) + n);
+    fork
+      burst_after_fall(first, count, 40.0);
+      begin
+        repeat (count + 1) @(spi.last_bit);
+        if (DSDCLK !== 1'b0 || !dsd_check.running)
+          fail("line map write did not end in the low phase of a running DSDCLK");
+        dsd_check.map_from(dsd_check.played + 1, map);
+        note($sformatf("line map %s written, due from sample %0d", map_text(map), dsd_check.played + 1));
+      end
+    join
+  endtask
+
+  // ring_full's line maps while frame 1 plays. LINE_MAP0 and LINE_MAP1 are
+  // held until LINE_MAP2 is written, then a permutation that moves every
+  // line, channels 0 and 1 on three lines each, and fields of 6 and 7.
+  task automatic play_line_maps();
+    logic [17:0] permuted;
+    logic [17:0] duplicate;
+    logic [17:0] silent;
+
+    permuted = map_of("240513");
+    duplicate = map_of("010101");
+    silent = map_of("726407");
+    wait_played(64);
+
+    // Hold LINE_MAP0 and LINE_MAP1
+    spi.write(REG_LINE_MAP0, map_byte(permuted, 0));
+    spi.write(REG_LINE_MAP1, map_byte(permuted, 1));
+    expect_map({MAP_RESET[17:12], permuted[11:0]}, "LINE_MAP0 and LINE_MAP1 held");
+    wait_played(dsd_check.played + 200);
+    note("lines keep the reset order with LINE_MAP0 and LINE_MAP1 held");
+
+    // Apply three maps in turn
+    write_map_playing(REG_LINE_MAP2, permuted);
+    wait_played(dsd_check.played + 250);
+    write_map_playing(REG_LINE_MAP0, duplicate);
+    wait_played(dsd_check.played + 250);
+    write_map_playing(REG_LINE_MAP0, silent);
+    wait_played(dsd_check.played + 250);
+    expect_map(silent, "LINE_MAP while playing");
+  endtask
+
+  // Step the last SCLK edge of a burst to LINE_MAP0..LINE_MAP2 across a
+  // DSDCLK period, a quarter core cycle at a time, with two maps in turn that
+  // differ on every line. The lines show which DSDCLK fall after that edge
+  // first carries the new map. The core cycle in which the write completes
+  // lies a few core cycles after the edge, so the outcome must move from the
+  // first fall to the second once, just before a fall.
+  task automatic sweep_map_load();
+    localparam int STEPS = 128;
+    localparam real WINDOW_CYCLES = 6.0;
+    logic [17:0] maps [0:1];
+    logic [17:0] map;
+    real offsets [STEPS];
+    int outcomes [STEPS];
+    int counts [0:1];
+    int first;
+    int previous;
+    int switches;
+    int undecided;
+    real core_ns;
+    real lead_low;
+    real lead_high;
+
+    maps[0] = map_of("135024");
+    maps[1] = map_of("602716");
+    core_ns = dsd_period_ns() / 32.0;
+    counts = '{0, 0};
+    note($sformatf("%0d line map writes across a DSDCLK period", STEPS));
+    for (int step = 0; step < STEPS; step++) begin
+      map = maps[step % 2];
+      for (int n = 0; n < 3; n++)
+        spi.write_data[n] = map_byte(map, n);
+      fork
+        burst_after_fall(REG_LINE_MAP0, 3, (real'(step) + 0.5) * dsd_period_ns() / real'(STEPS));
+        begin
+          repeat (4) @(spi.last_bit);
+          offsets[step] = $realtime - dsd_check.last_fall;
+          first = dsd_check.played + ((DSDCLK === 1'b0) ? 1 : 0);
+          dsd_check.map_either(first, map);
+        end
+      join
+      wait_played(first + 2);
+      outcomes[step] = dsd_check.either_outcome;
+      if (outcomes[step] == -2)
+        fail($sformatf("step %0d: neither map on the lines at sample %0d", step, first));
+      if (step % 16 == 15)
+        note($sformatf("step %0d: last SCLK edge %0.2f ns after a DSDCLK fall, outcome %0d", step,
+                       offsets[step], outcomes[step]));
+    end
+
+    // Find the one switch from the first fall to the second
+    previous = -1;
+    switches = 0;
+    undecided = 0;
+    lead_low = 0.0;
+    lead_high = 0.0;
+    for (int step = 0; step < STEPS; step++) begin
+      if (outcomes[step] == -1)
+        undecided++;
+      if (outcomes[step] < 0)
+        continue;
+      counts[outcomes[step]]++;
+      if (previous == 1 && outcomes[step] == 0)
+        fail($sformatf("step %0d: a later write applied at an earlier fall (%0.2f ns after the fall)", step,
+                       offsets[step]));
+      if (previous == 0 && outcomes[step] == 1) begin
+        switches++;
+        lead_high = dsd_period_ns() - offsets[step];
+        for (int back = step - 1; back >= 0; back--) begin
+          if (outcomes[back] == 0) begin
+            lead_high = dsd_period_ns() - offsets[back];
+            break;
+          end
+        end
+        lead_low = dsd_period_ns() - offsets[step];
+        note($sformatf("map moves to the second fall with the last SCLK edge %0.2f to %0.2f ns before a fall",
+                       lead_low, lead_high));
+      end
+      previous = outcomes[step];
+    end
+    note($sformatf("%0d maps at the first fall after the last SCLK edge, %0d at the second, %0d undecided",
+                   counts[0], counts[1], undecided));
+    if (counts[0] == 0 || counts[1] == 0)
+      fail("the line map writes did not give both outcomes");
+    if (switches != 1)
+      fail($sformatf("the outcome switched %0d times across the period", switches));
+    else if (lead_low < -core_ns || lead_high > WINDOW_CYCLES * core_ns)
+      fail($sformatf("switch %0.2f to %0.2f ns before the fall, outside %0.0f core cycles before it to one after",
+                     lead_low, lead_high, WINDOW_CYCLES));
+    if (dsd_check.played > samples - 16)
+      fail($sformatf("the sweep ran to sample %0d, past the compared samples", dsd_check.played));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1223,6 +1633,8 @@ module ludlow_tb;
     endcase
     if (test == "lock_loss")
       watchdog_ns = unlock_ns + 1.0e6;
+    if (test == "lock_loss" && $test$plusargs("line_map="))
+      watchdog_ns = unlock_ns + 2.0e6;
 
     $display("test %s, REFCLK %0.3f ns, %0d samples, watchdog %0.1f ms", test, period_ns, samples,
              watchdog_ns / 1.0e6);

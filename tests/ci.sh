@@ -50,22 +50,13 @@ rtl_checks() {
     check signoff_coverage signoff_verdict "PARTIAL" signoff/ludlow.toml --only coverage --out build/ci/signoff_coverage
     check signoff_engine_coverage signoff_verdict "PARTIAL" signoff/dst_engine.toml --only coverage --out build/ci/signoff_engine_coverage
 }
-# ECO 1: the patched copy's bench, mutants and coverage
-eco_checks() {
-    check eco1_source make eco1-design
-    check signoff_eco1_bench signoff_verdict "PARTIAL" signoff/ludlow_eco1.toml --only lock,design,bench --out build/ci/signoff_eco1_bench
-    check signoff_eco1_mutants signoff_verdict "PARTIAL" signoff/ludlow_eco1.toml --only mutants --out build/ci/signoff_eco1_mutants
-    check signoff_eco1_coverage signoff_verdict "PARTIAL" signoff/ludlow_eco1.toml --only coverage --out build/ci/signoff_eco1_coverage
-}
 names=(engine_flow chip_flow early_engine early_chip model unit_engine unit_datapath unit_control fourstate
-    signoff_bench signoff_mutants signoff_engine_design signoff_engine_mutants signoff_coverage signoff_engine_coverage
-    eco1_source signoff_eco1_bench signoff_eco1_mutants signoff_eco1_coverage)
+    signoff_bench signoff_mutants signoff_engine_design signoff_engine_mutants signoff_coverage signoff_engine_coverage)
 
 mkdir -p build/ci
 rm -f build/ci/*.status
 flow_checks &
 rtl_checks &
-eco_checks &
 wait
 
 # Count the verdicts, and a check that left none as failed

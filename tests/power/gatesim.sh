@@ -16,7 +16,7 @@ cell_liberty="${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib/sg13g2
 # GATESIM_BENCH and GATESIM_DESIGN take another testbench and its runs, such as an ECO's
 bench_dir="$(realpath -ms "${GATESIM_BENCH:-$root/tb}")"
 design="$(realpath -ms "${GATESIM_DESIGN:-$root/designs/ludlow.json}")"
-workload="${GATESIM_WORKLOAD:-+test=workload +samples=1000}"
+workload="${GATESIM_WORKLOAD:-+test=workload +samples=1000 +line_map=531402}"
 
 fail() {
     echo "GATE SIMULATION FAIL: $1"
