@@ -175,9 +175,10 @@ set spi_reply [get_cells {u_spi.read_hold*_reg}]
 set_max_delay $core_period -ignore_clock_latency -from $spi_reply -to [get_clocks clk_spi]
 set_false_path -hold -from $spi_reply -to [get_clocks clk_spi]
 
-# The SCLK side leaves reset from a core register while CS_N is high and SCLK
-# is idle, so no SCLK edge is near the release.
-set spi_release [get_cells {u_spi.sclk_enable_reg}]
+# The SCLK side leaves reset from core registers while CS_N is high and SCLK
+# is idle, so no SCLK edge is near the release. The shift register's hold
+# clears only while CS_N is high, and CS_N itself releases it.
+set spi_release [get_cells {u_spi.sclk_enable_reg u_spi.cs_wait_reg}]
 set_max_delay $core_period -ignore_clock_latency -from $spi_release -to [get_clocks clk_spi]
 set_false_path -hold -from $spi_release -to [get_clocks clk_spi]
 
@@ -186,6 +187,12 @@ set_false_path -hold -from $spi_release -to [get_clocks clk_spi]
 set cs_sync [get_pins {u_spi.u_cs_sync.meta_reg/D}]
 set_max_delay [expr {40.0 + $core_period}] -ignore_clock_latency -from [get_ports CS_N] -to $cs_sync
 set_false_path -hold -from [get_ports CS_N] -to $cs_sync
+
+# CS_N high clears the shift register's hold at any time. The hold only
+# matters at the next fall of CS_N, which comes 200 ns or more later.
+set cs_wait_reset [get_pins {u_spi.cs_wait_reg/RESET_B}]
+set_max_delay [expr {40.0 + $core_period}] -ignore_clock_latency -from [get_ports CS_N] -to $cs_wait_reset
+set_false_path -hold -from [get_ports CS_N] -to $cs_wait_reset
 
 # Clock select
 # Each side's enable reaches the other side through a synchronizer, and the

@@ -25,6 +25,8 @@ module spi_target (
     logic       shift_clk;
     logic       cs_high;
     logic       sclk_enable;
+    logic       cs_wait_rst_n;
+    logic       cs_wait;
     logic       unit_rst_n;
     logic       shift_rst_n;
     logic [2:0] bit_count;
@@ -45,8 +47,7 @@ module spi_target (
     logic       reply_toggle;
     logic [7:0] read_hold;
 
-    // Release the SCLK side only while CS_N is high, so that no SCLK edge is needed. A
-    // release in the middle of a transfer, after a loss of lock, would misalign its bytes.
+    // Release the SCLK side while CS_N is high, so that SCLK is idle at the release
     synchronizer u_cs_sync (
         .clk   (clk),
         .rst_n (rst_n),
@@ -62,8 +63,21 @@ module spi_target (
         end
     end
 
+    // Hold the shift register after the release until CS_N has been high, so that a
+    // transfer under way at the release is discarded whole. The synchronized copy of
+    // CS_N is two core cycles old and cannot rule out a fall since.
+    assign cs_wait_rst_n = test_mode ? rst_n : ~(cs_n & sclk_enable);
+
+    always_ff @(posedge clk or negedge cs_wait_rst_n) begin
+        if (!cs_wait_rst_n) begin
+            cs_wait <= 1'b0;
+        end else begin
+            cs_wait <= cs_wait | ~sclk_enable;
+        end
+    end
+
     assign unit_rst_n = test_mode ? rst_n : sclk_enable;
-    assign shift_rst_n = test_mode ? rst_n : (sclk_enable & ~cs_n);
+    assign shift_rst_n = test_mode ? rst_n : (sclk_enable & ~cs_wait & ~cs_n);
 
     // Clock the SCLK side from the scan clock in test mode, so that its registers shift
     sg13g2_mux2_1 u_sclk_test_mux (

@@ -109,8 +109,8 @@ reason = "SPI chip select, also watched on the core clock to release the SCLK si
 
 [[crossing]]
 scheme = "other"
-from = ["u_spi.sclk_enable_reg"]
-reason = "the SCLK side's reset, released from a core register while CS_N is high and SCLK is idle"
+from = ["u_spi.sclk_enable_reg", "u_spi.cs_wait_reg"]
+reason = "the SCLK side's resets, released from core registers while CS_N is high and SCLK is idle; the shift register's hold clears only while CS_N is high, and CS_N itself then releases the shift register"
 
 [[crossing]]
 scheme = "synchroniser"
