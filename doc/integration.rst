@@ -151,7 +151,9 @@ DAC's inputs in any order. After reset line c carries channel c, as in
 release 1.1. Write all three registers in one burst from 0x11, so that the
 write to LINE_MAP2 comes last. The serializer then applies the three together
 at the next DSDCLK period boundary, and no line ever carries a half-written
-map. A stereo board can put channels 0 and 1 on the lines it uses and 6 on the
+map, as long as no map is pending when the burst begins. A map stays pending
+while the serializer is stopped, so a burst written then joins it, and a start
+during the burst plays part of each. A stereo board can put channels 0 and 1 on the lines it uses and 6 on the
 others, which then carry the silence pattern. Write the map again after every
 RST_N and every loss of lock, which return it to the reset order. A
 SOFT_RESET OUTPUT keeps it.

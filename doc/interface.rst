@@ -63,7 +63,8 @@ Byte    Write       Read
 3...    data, +2    data of addr + 1, and so on
 ======  ==========  ==========================================================
 
-A transfer may go on with more data bytes, each at the next address. A write
+A transfer may go on with more data bytes, each at the next address. The
+address wraps from 0x7F to 0x00. A write
 takes effect when the byte's last bit has been sampled. A byte cut short by
 CS_N rising is discarded. The turnaround byte gives the core 800 ns at 10 MHz
 to answer a read, enough with the core on REFCLK. The host keeps CS_N high for
@@ -74,7 +75,8 @@ discarded.
 Registers
 ---------
 
-Registers are 8 bits wide. Unlisted addresses read 0 and ignore writes.
+Registers are 8 bits wide. Unlisted addresses read 0 and ignore writes. Bits
+that no field names read 0 and ignore writes.
 
 =======  =============  ======  =======  =================================================
 Address  Name           Access  Reset    Contents
@@ -113,6 +115,9 @@ A write is judged against the register's value before the write:
 * PLL_RESET can be set only while CLK_SEL is 0.
 * A bit whose condition fails keeps its value, and the other bits of the write
   take effect.
+
+A write that sets CLK_SEL and PLL_RESET together over 0x00 sets both, so the
+PLL stops before it clocks the core and the chip takes a loss of lock.
 
 PLL_DIV is written only while PLL_RESET is 1. Otherwise the write is ignored.
 The PLL runs at REFCLK x DIVN / (DIVM + 1), and the reset value gives
@@ -156,7 +161,9 @@ Counters
 ~~~~~~~~
 
 DECODE_CYCLES counts core cycles in which the engine is busy with a frame, and
-DECODED_BITS counts bits that the engine hands to the bit buffer. Both are 32
+DECODED_BITS counts bits that the bit buffer takes from the engine, so bits
+that reach it while an OUTPUT reset is held, or before the next sample's
+channel 0, are not counted. Both are 32
 bits, wrap, and are cleared only by RST_N and a loss of lock. A write to
 SNAPSHOT copies both into the readable registers in the same cycle, so the
 host reads a consistent pair. A count made in the same cycle as the snapshot
@@ -177,7 +184,7 @@ The three LINE_MAP registers choose the channel that each DSD line carries. A
 field of 0 to 5 puts that channel on the line, and several lines may carry the
 same channel. A field of 6 or 7 puts the silence pattern on the line, in the
 phase that the serializer uses for underflow silence (specification, DSD
-serializer). Bits 3 and 7 read 0 and ignore writes. The reset values put
+serializer). The reset values put
 channel c on line c, as in release 1.1.
 
 Writes to LINE_MAP0 and LINE_MAP1 are only held. A write to LINE_MAP2 makes
@@ -186,9 +193,10 @@ registers hold at its next sample load, all six lines together. The sample
 load is the core cycle at the end of each DSDCLK period while the serializer
 runs. It puts the next sample, or the underflow silence, on the lines, so no
 line changes inside a DSDCLK period. The sample that the load puts on the lines
-is the first one to use the new map. While the serializer is stopped there is
-no load, and a pending map applies to sample 0 of the next start. A read
-returns the last value written, whether or not it has been applied.
+is the first one to use the new map. A LINE_MAP0 or LINE_MAP1 write while a
+map is pending joins that map. While the serializer is stopped there is no
+load, and a pending map applies to sample 0 of the next start. A read returns
+the last value written, whether or not it has been applied.
 
 The held values, the pending flag and the applied map are reset by RST_N and
 by a loss of lock, like OUT_START. A loss of lock can corrupt a write in
@@ -221,9 +229,10 @@ line map: LINE_MAP2 write, sample load       a write that completes in the core 
                                              load applies at the following load; the load
                                              in that cycle uses the map from before the
                                              write
-line map: LINE_MAP0 or LINE_MAP1 write,      with a map pending, the load applies the value
-sample load                                  from before the write; the new value is held
-                                             until the next LINE_MAP2 write
+line map: LINE_MAP0 or LINE_MAP1 write,      a write that completes in the core cycle of a
+sample load                                  load, with a map pending: the load applies the
+                                             value from before the write; the new value is
+                                             held until the next LINE_MAP2 write
 ===========================================  ==================================================
 
 Where requests do not share a resource, their order is free.

@@ -108,8 +108,8 @@ into them is timed. The register file keeps them quiet instead:
 
 * PLL_DIV takes a write only while PLL_RESET is 1. Otherwise the write is
   ignored, so the dividers never change under a running PLL.
-* PLL_RESET resets to 1 and can be set only while CLK_SEL is 0, so the PLL is
-  never reset while it clocks the core.
+* PLL_RESET resets to 1 and can be set only while CLK_SEL is 0 before the
+  write, so the PLL is never reset while it clocks the core.
 * PLL_DIV is reset only by RST_N and keeps its value through a loss of lock.
   It resets to DIVN = 4 and DIVM = 0.
 
@@ -159,7 +159,7 @@ REFCLK can clock the core in place of the PLL in two ways:
 
 * In bring-up, CLK_SEL is 0 and the glitch-free select passes REFCLK through
   its REFCLK gate (``u_ref_gate``). The core runs at a quarter of the rate,
-  and RUN cannot be set, so nothing is decoded or played. The functional
+  and RUN cannot be set, so no byte is taken and nothing is played. The functional
   constraints cut this leg, because the PLL leg's shorter period bounds every
   core path.
 * In test mode, TEST_MODE turns the scan mux after the select to REFCLK and

@@ -246,9 +246,9 @@ oldest history first and chunk 0 last, so that only the last chunk needs the
 bit that was decoded most recently. All banks are read every cycle.
 
 Channels are processed in turn, channel 0 first. A round, in which every
-active channel decodes one bit, takes max(3N, 8) cycles for N channels at
-TAPS = 49, so a six-channel frame decodes one bit every 3 cycles. With fewer
-channels the round is padded to the decode loop's length.
+active channel decodes one bit, takes max(ceil(128/TAPS) x N, 8) cycles for N
+channels, max(3N, 8) at TAPS = 49 and max(4N, 8) at TAPS = 35, so a
+six-channel frame decodes one bit every 3 cycles at TAPS = 49.
 
 The macros are single-port. A table write from the parser to the banks takes a
 row, one word for every bank, which the engine collects in staging registers.
@@ -427,7 +427,8 @@ Bring-up runs the core on REFCLK with the PLL in reset. The host writes the
 dividers, releases the PLL reset, waits for LOCK, selects the PLL and sets RUN.
 The interlocks that keep this order are listed with the CONTROL register in the
 interface document. While RUN is clear, SREADY is low and the serializer is
-stopped, so nothing is decoded or played at a quarter of the rate.
+stopped, so nothing is played at a quarter of the rate. Frames already stored
+still decode into the bit buffer.
 
 Loss of lock
 ~~~~~~~~~~~~
