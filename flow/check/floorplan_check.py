@@ -47,6 +47,14 @@ PARTITION_SCAN_PORTS = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", 
                         "scan_out[2]", "scan_out[3]", "scan_en", "test_mode"]
 
 SRAM_PREFIX = "RM_IHPSG13_"
+
+# Band of the placed design's utilization over the L
+# The finished chip must lie within a point of the specification's 52%
+# (flow/check/utilization.py), and the clock tree, hold and repair cells
+# added 2.0 points after placement in the release 1.1 build (49.9% placed,
+# 51.9% finished). A point either way of that growth gives 48% to 52%.
+PLACED_MIN_PCT = 48.0
+PLACED_MAX_PCT = 52.0
 PIN_FACE_DEPTH = 10.0
 failures = []
 
@@ -416,10 +424,11 @@ def main():
                f"cannot be computed: L {l_area:.0f} um2, cells {chip_cells:.0f} and {partition_cells:.0f} um2, "
                f"SRAMs {sram_area:.0f} um2")
     else:
-        used = chip_cells + partition_cells + sram_area
-        report("utilization over the L", True,
-               f"{100.0 * used / l_area:.1f}% (chip cells {chip_cells:.0f}, partition cells {partition_cells:.0f}, "
-               f"SRAMs {sram_area:.0f}, L {l_area:.0f} um2; the target at RTL freeze is 52%)")
+        percent = 100.0 * (chip_cells + partition_cells + sram_area) / l_area
+        report("utilization over the L", PLACED_MIN_PCT <= percent <= PLACED_MAX_PCT,
+               f"{percent:.1f}% (chip cells {chip_cells:.0f}, partition cells {partition_cells:.0f}, "
+               f"SRAMs {sram_area:.0f}, L {l_area:.0f} um2); placed designs must lie within "
+               f"{PLACED_MIN_PCT:.0f}% to {PLACED_MAX_PCT:.0f}%")
 
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {len(failures)} failed: {', '.join(sorted(set(failures)))}")

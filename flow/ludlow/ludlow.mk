@@ -29,7 +29,7 @@ chip-finish: $(CHIP_BUILD)/6_final.odb
 chip-eco: $(CHIP_BUILD)/6_eco.odb
 chip-gds: $(CHIP_BUILD)/6_eco.gds
 
-.PHONY: chip-route-pictures chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-eco chip-gds chip-pictures chip-check chip-check-fault chip-early ci-chip
+.PHONY: chip-route-pictures chip-synth chip-views chip-floorplan chip-pdn chip-place chip-scan chip-cts chip-route chip-finish chip-eco chip-gds chip-pictures chip-check chip-check-fault chip-check-utilization-fault chip-early ci-chip
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-views: $(PARTITION_VIEWS)
 chip-floorplan: $(CHIP_BUILD)/2_1_floorplan.odb
@@ -219,13 +219,29 @@ chip-check-fault: $(CHIP_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.odb
 		echo "chip-check-fault: FAIL, the check failed for another reason"; exit 1; \
 	fi
 
+# The check must fail on a placed chip that has lost half its standard cells
+chip-check-utilization-fault: $(CHIP_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.odb
+	@mkdir -p $(CHIP_BUILD)/faults
+	@$(OPENROAD_RUN) -python tests/faults/drop_cells.py $(CHIP_BUILD)/3_place.odb $(CHIP_BUILD)/faults/3_place_sparse.odb \
+		> $(CHIP_BUILD)/logs/floorplan_check_utilization_fault.log 2>&1 || { tail -n 20 $(CHIP_BUILD)/logs/floorplan_check_utilization_fault.log; exit 1; }
+	@if $(FLOORPLAN_CHECK) --chip-config $(CHIP_CONFIG) --chip $(CHIP_BUILD)/faults/3_place_sparse.odb \
+		>> $(CHIP_BUILD)/logs/floorplan_check_utilization_fault.log 2>&1; then \
+		echo "chip-check-utilization-fault: FAIL, the check passed with half the standard cells gone"; exit 1; \
+	elif grep -q "utilization over the L: FAIL" $(CHIP_BUILD)/logs/floorplan_check_utilization_fault.log; then \
+		grep -h "drop cells:\|utilization over the L" $(CHIP_BUILD)/logs/floorplan_check_utilization_fault.log; \
+		echo "chip-check-utilization-fault: PASS, the check caught the placed design off its band"; \
+	else \
+		tail -n 20 $(CHIP_BUILD)/logs/floorplan_check_utilization_fault.log; \
+		echo "chip-check-utilization-fault: FAIL, the check failed for another reason"; exit 1; \
+	fi
+
 # Constraints and taps of the placed chip, before routing
 chip-early: $(CHIP_BUILD)/3_place.odb
 	$(call run_logged,signoff run signoff/ludlow.toml --early $(CHIP_BUILD)/3_place.odb \
 		-D partition=$(patsubst %/,%,$(dir $(PARTITION_LEF))),$(CHIP_BUILD)/logs/signoff_early.log,chip early sign-off)
 	@tail -n 1 $(CHIP_BUILD)/logs/signoff_early.log
 
-ci-chip: chip-check chip-check-fault
+ci-chip: chip-check chip-check-fault chip-check-utilization-fault
 	@echo "ci-chip: PASS"
 
 ci: ci-chip
