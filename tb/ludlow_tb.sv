@@ -29,6 +29,15 @@ module ludlow_tb;
   // REFCLK period in scan shift
   localparam real SCAN_PERIOD_NS = 50.0;
 
+  // CS_N falls of the loss-of-lock sweep, after the LOCK pin falls
+  localparam real LOCK_SWEEP_FIRST_NS = 40.0;
+  localparam real LOCK_SWEEP_LAST_NS = 460.0;
+  localparam real LOCK_SWEEP_STEP_NS = 3.0;
+  localparam int LOCK_SWEEP_POINTS = int'((LOCK_SWEEP_LAST_NS - LOCK_SWEEP_FIRST_NS) / LOCK_SWEEP_STEP_NS) + 1;
+
+  // One point with REFCLK selected in every so many
+  localparam int REFCLK_SWEEP_EVERY = 10;
+
   // STATUS bits
   localparam logic [7:0] ST_LOCK = 8'h01;
   localparam logic [7:0] ST_PLL_ACTIVE = 8'h02;
@@ -56,6 +65,8 @@ module ludlow_tb;
   real unlock_ns;
   real watchdog_ns;
   int errors;
+  realtime lock_fell;
+  bit lock_notes;
 
   // Pins
   logic refclk;
@@ -707,6 +718,169 @@ module ludlow_tb;
       wait_ns(1000.0);
     if (LOCK === 1'b0)
       expect_reg(REG_IRQ_STATUS, 8'h00, IRQ_LOCK_LOST, "LOCK_LOST after LOCK fell with REFCLK selected");
+
+    sweep_lock_loss();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A read whose CS_N falls across a loss of lock
+
+  // CONTROL to LINE_MAP2 after each point of the loss-of-lock sweep
+  function automatic logic [7:0] after_lock_fall(input logic [6:0] address, input logic [7:0] irq_status);
+    case (address)
+      REG_CONTROL: return 8'h04;
+      REG_PLL_DIV: return 8'h04;
+      REG_IRQ_ENABLE: return 8'h15;
+      REG_IRQ_STATUS: return irq_status;
+      REG_OUT_START: return 8'h10;
+      REG_LINE_MAP0: return 8'h10;
+      REG_LINE_MAP1: return 8'h32;
+      REG_LINE_MAP2: return 8'h54;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // Restart the PLL and stop it with a write of control. Then read CONTROL
+  // with CS_N falling delay_ns after the LOCK pin falls, with MOSI high in
+  // every byte after the command (0x81, 0xff, 0xff). A read taken one bit
+  // late becomes a write of 0xff to PLL_DIV. taken is 1 for a read of 0x04,
+  // 0 for a read discarded whole, which returns 0x00, and -1 for any other
+  // value or a changed register.
+  task automatic lock_fall_read(input logic [7:0] control, input real delay_ns, input logic [7:0] irq_status,
+                                output int taken, output real after_write);
+    logic [7:0] value;
+    logic [7:0] want;
+    realtime cs_rose;
+    string point_name;
+    bit changed;
+
+    // Restart the PLL
+    spi.write(REG_CONTROL, 8'h00);
+    poll_reg(REG_STATUS, ST_LOCK, ST_LOCK, 100000.0, "STATUS.LOCK after the PLL restart");
+
+    // Stop it, then time CS_N from the LOCK pin's fall
+    spi.write(REG_CONTROL, control);
+    cs_rose = spi.cs_changed;
+    for (int i = 0; i < 2000 && LOCK !== 1'b0; i++)
+      wait_ns(1.0);
+    if (LOCK !== 1'b0)
+      fail($sformatf("LOCK pin still high 2 us after CONTROL 0x%02x", control));
+    if (lock_fell + delay_ns < $realtime)
+      fail($sformatf("CS_N due %0.1f ns after the LOCK pin fell, which is already past", delay_ns));
+    else
+      wait_ns(lock_fell + delay_ns - $realtime);
+
+    spi.read_burst(REG_CONTROL, 1, 8'hff);
+    value = spi.read_data[0];
+    after_write = spi.cs_fell - cs_rose;
+    point_name = $sformatf("CS_N %0.1f ns after the LOCK pin fell (%0.1f ns after CONTROL 0x%02x)", delay_ns,
+                           after_write, control);
+    if (value === 8'h04) begin
+      taken = 1;
+    end else if (value === 8'h00) begin
+      taken = 0;
+    end else begin
+      taken = -1;
+      fail($sformatf("%s: CONTROL read as 0x%02x", point_name, value));
+    end
+
+    // Every register from CONTROL to LINE_MAP2
+    changed = 1'b0;
+    spi.read_burst(REG_CONTROL, 19);
+    for (int n = 0; n < 19; n++) begin
+      want = after_lock_fall(REG_CONTROL + 7'(n), irq_status);
+      if (spi.read_data[n] !== want) begin
+        fail($sformatf("%s: address 0x%02x reads 0x%02x, expected 0x%02x", point_name, n + 1, spi.read_data[n],
+                       want));
+        changed = 1'b1;
+      end
+    end
+
+    // Put back the values that a loss of lock keeps, so that the next point starts alike
+    if (changed) begin
+      taken = -1;
+      spi.write(REG_CONTROL, 8'h00);
+      spi.write(REG_CONTROL, 8'h04);
+      spi.write(REG_PLL_DIV, 8'h04);
+      spi.write(REG_IRQ_ENABLE, 8'h15);
+    end
+  endtask
+
+  function automatic string outcome_text(input int taken);
+    case (taken)
+      1: return "taken";
+      0: return "discarded";
+      default: return "neither taken nor discarded whole";
+    endcase
+  endfunction
+
+  // CONTROL 0x06 from 0x00 sets CLK_SEL and PLL_RESET together, so the PLL
+  // stops while it is selected and the chip takes a loss of lock. The read's
+  // CS_N steps across the SPI target's release from that reset. Reads that
+  // start before the release are discarded, and every later one is taken.
+  // With REFCLK selected (CONTROL 0x04) the PLL stops without a loss of lock,
+  // and every read is taken.
+  task automatic sweep_lock_loss();
+    real delays [LOCK_SWEEP_POINTS];
+    real after_writes [LOCK_SWEEP_POINTS];
+    int outcomes [LOCK_SWEEP_POINTS];
+    int discarded;
+    int last_discarded;
+    int refclk_points;
+    real after_write;
+    int first_taken;
+    int outcome;
+
+    note($sformatf("loss-of-lock sweep: %0d reads from %0.1f to %0.1f ns after the LOCK pin falls",
+                   LOCK_SWEEP_POINTS, LOCK_SWEEP_FIRST_NS, LOCK_SWEEP_LAST_NS));
+    lock_notes = 1'b0;
+    spi.write(REG_PLL_DIV, 8'h04);
+    spi.write(REG_IRQ_ENABLE, 8'h15);
+    spi.write(REG_IRQ_STATUS, 8'h3f);
+
+    // PLL selected
+    for (int point = 0; point < LOCK_SWEEP_POINTS; point++) begin
+      delays[point] = LOCK_SWEEP_FIRST_NS + real'(point) * LOCK_SWEEP_STEP_NS;
+      lock_fall_read(8'h06, delays[point], IRQ_LOCK_LOST, outcomes[point], after_writes[point]);
+      note($sformatf("PLL selected, CS_N %0.1f ns after the LOCK pin fell (%0.1f ns after CONTROL 0x06): %s",
+                     delays[point], after_writes[point], outcome_text(outcomes[point])));
+    end
+
+    // Discarded up to one point and taken from the next
+    discarded = 0;
+    last_discarded = -1;
+    first_taken = -1;
+    for (int point = 0; point < LOCK_SWEEP_POINTS; point++) begin
+      if (outcomes[point] == 0 && first_taken < 0) begin
+        discarded++;
+        last_discarded = point;
+      end
+      if (outcomes[point] == 1 && first_taken < 0)
+        first_taken = point;
+      if (outcomes[point] == 0 && first_taken >= 0)
+        fail($sformatf("read discarded with CS_N %0.1f ns after the LOCK pin fell, after one taken at %0.1f ns",
+                       delays[point], delays[first_taken]));
+    end
+    if (outcomes[0] != 0 || first_taken < 0)
+      fail($sformatf("the sweep did not cross the release: %0d reads discarded, first taken at point %0d", discarded,
+                     first_taken));
+    else
+      note($sformatf("reads discarded up to %0.1f ns, taken from %0.1f ns (%0.2f REFCLK periods) after LOCK fell",
+                     delays[last_discarded], delays[first_taken], delays[first_taken] / period_ns));
+
+    // REFCLK selected
+    spi.write(REG_IRQ_STATUS, IRQ_LOCK_LOST);
+    refclk_points = 0;
+    for (int point = 0; point < LOCK_SWEEP_POINTS; point += REFCLK_SWEEP_EVERY) begin
+      lock_fall_read(8'h04, delays[point], 8'h00, outcome, after_write);
+      refclk_points++;
+      if (outcome != 1)
+        fail($sformatf("REFCLK selected, CS_N %0.1f ns after the LOCK pin fell: read %s", delays[point],
+                       outcome_text(outcome)));
+    end
+    note($sformatf("REFCLK selected, %0d reads from %0.1f ns after the LOCK pin fell taken", refclk_points,
+                   delays[0]));
+    lock_notes = 1'b1;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1584,10 +1758,13 @@ module ludlow_tb;
     end
   end
 
-  // Report LOCK as it changes
+  // Report LOCK as it changes, and time its fall
   initial forever begin
     @(LOCK);
-    note($sformatf("LOCK pin %b", LOCK));
+    if (LOCK === 1'b0)
+      lock_fell = $realtime;
+    if (lock_notes)
+      note($sformatf("LOCK pin %b", LOCK));
   end
 
   // The shift mode bounds LOCK's synchronizers without a hold check, since
@@ -1615,6 +1792,8 @@ module ludlow_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     errors = 0;
+    lock_fell = 0.0;
+    lock_notes = 1'b1;
     if (!$value$plusargs("test=%s", test))
       test = "";
     if (!$value$plusargs("samples=%d", samples))
@@ -1628,7 +1807,7 @@ module ludlow_tb;
     // Simulated time each run needs, with a margin
     case (test)
       "workload": watchdog_ns = 40.0e6;
-      "spi": watchdog_ns = 2.0e6 + samples * 400.0;
+      "spi": watchdog_ns = 2.0e6 + samples * 400.0 + LOCK_SWEEP_POINTS * 150000.0;
       default: watchdog_ns = 5.0e6 + samples * 400.0;
     endcase
     if (test == "lock_loss")

@@ -123,8 +123,9 @@ module spi_host (
     end_transfer();
   endtask
 
-  // Read count bytes from address on into read_data
-  task automatic read_burst(input logic [6:0] address, input int count);
+  // Read count bytes from address on into read_data, with data_mosi on MOSI
+  // in the data bytes
+  task automatic read_burst(input logic [6:0] address, input int count, input logic [7:0] data_mosi = 8'h00);
     logic [7:0] turnaround;
     start_transfer();
     shift_command({1'b1, address});
@@ -138,7 +139,7 @@ module spi_host (
     end
 
     for (int n = 0; n < count; n++)
-      shift_byte(8'h00, 8, read_data[n]);
+      shift_byte(data_mosi, 8, read_data[n]);
     end_transfer();
   endtask
 
