@@ -376,3 +376,42 @@ written.
      - The map, held and applied, resets with OUT_START, by RST_N and by a
        loss of lock. SOFT_RESET OUTPUT keeps it.
      - ECO bench run ``lock_loss`` with a line map
+
+Release 1.2 findings
+--------------------
+
+Rows F1 and F2 come from reading release 1.2 against the requirements, at the
+pins and in CI. Both are mended in release 1.3, which is laid out again from
+RTL that holds ECO 1's line map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - After a loss of lock, a read of CONTROL whose CS_N falls 268 to
+       304 ns after the LOCK pin falls is taken one bit late, as a write of
+       0xff to PLL_DIV. The SCLK side left reset on the core's synchronized
+       copy of CS_N, two REFCLK cycles old, so the shift register could leave
+       reset after a transfer's first SCLK edge. A later bring-up would start
+       the PLL at four times the rated clock.
+     - The shift register is held after the release until CS_N has been high
+       (register ``cs_wait``), so a transfer under way at the release is
+       discarded whole. The interface gives the time after the LOCK pin falls
+       from which a transfer is taken whole.
+     - bench run ``spi``: a read swept across the loss of lock in 3 ns steps,
+       each followed by a read of every writable register
+   * - F2
+     - medium
+     - CI's floorplan check passed its utilization item whenever the areas
+       could be read, so a placed design far from the 52% target passed CI.
+     - The item fails outside 48% to 52% at placement, the band that leads to
+       52% within a point after the tree and repairs.
+     - ``make chip-check-utilization-fault`` in CI, with half the standard
+       cells removed (47.4%)

@@ -70,7 +70,9 @@ CS_N rising is discarded. The turnaround byte gives the core 800 ns at 10 MHz
 to answer a read, enough with the core on REFCLK. The host keeps CS_N high for
 1 us after RST_N rises, for at least 200 ns between transfers, and SCLK low
 while CS_N is high. A transfer in progress when a loss of lock is taken is
-discarded.
+discarded. After the LOCK pin falls with the PLL selected, a transfer whose
+CS_N falls less than 8 REFCLK periods (354 ns) later is discarded whole, and
+one whose CS_N falls later is taken whole.
 
 Registers
 ---------

@@ -481,8 +481,9 @@ taken as usual.
 Each crossing is one reset unit. A reset on either side of the stream FIFO, or
 of an SPI toggle pair, reaches both sides, so no pointer or toggle survives on
 one side only. The SPI target's SCLK side is released from the core side's
-synchronized reset and needs no SCLK edge. The host keeps CS_N high for 1 us
-after RST_N rises.
+synchronized reset and needs no SCLK edge. Its shift register then waits until
+CS_N has been high, so a transfer under way at the release is discarded whole.
+The host keeps CS_N high for 1 us after RST_N rises.
 
 TEST_MODE forces every clock select to REFCLK, holds the PLL in reset after its
 register, and drives every synchronized reset straight from RST_N, so a shift
