@@ -26,6 +26,9 @@ module ludlow_tb;
   // Line map after reset, channel c on line c
   localparam logic [17:0] MAP_RESET = {3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
+  // REFCLK period unless +period_ns gives another
+  localparam real REFCLK_PERIOD_NS = 44.288;
+
   // REFCLK period in scan shift
   localparam real SCAN_PERIOD_NS = 50.0;
 
@@ -34,6 +37,16 @@ module ludlow_tb;
   localparam real LOCK_SWEEP_LAST_NS = 460.0;
   localparam real LOCK_SWEEP_STEP_NS = 3.0;
   localparam int LOCK_SWEEP_POINTS = int'((LOCK_SWEEP_LAST_NS - LOCK_SWEEP_FIRST_NS) / LOCK_SWEEP_STEP_NS) + 1;
+
+  // A read whose CS_N falls this many REFCLK periods after the LOCK pin or
+  // later is taken, and an earlier one discarded
+  localparam int LOCK_DISCARD_PERIODS = 8;
+
+  // Accept either outcome this close to the bound, because the interface
+  // times the pins and the chip times its registers. The LOCK pin follows its
+  // register through an output pad (up to about 4 ns into 10 pF at the slow
+  // corner), and CS_N reaches the SPI target through an input pad and gates.
+  localparam real LOCK_BOUND_WINDOW_NS = 5.0;
 
   // One point with REFCLK selected in every so many
   localparam int REFCLK_SWEEP_EVERY = 10;
@@ -745,9 +758,10 @@ module ludlow_tb;
   // every byte after the command (0x81, 0xff, 0xff). A read taken one bit
   // late becomes a write of 0xff to PLL_DIV. taken is 1 for a read of 0x04,
   // 0 for a read discarded whole, which returns 0x00, and -1 for any other
-  // value or a changed register.
+  // value or a changed register. since_lock is the CS_N fall as driven, from
+  // the LOCK pin's fall.
   task automatic lock_fall_read(input logic [7:0] control, input real delay_ns, input logic [7:0] irq_status,
-                                output int taken, output real after_write);
+                                output int taken, output real after_write, output real since_lock);
     logic [7:0] value;
     logic [7:0] want;
     realtime cs_rose;
@@ -773,6 +787,7 @@ module ludlow_tb;
     spi.read_burst(REG_CONTROL, 1, 8'hff);
     value = spi.read_data[0];
     after_write = spi.cs_fell - cs_rose;
+    since_lock = spi.cs_fell - lock_fell;
     point_name = $sformatf("CS_N %0.1f ns after the LOCK pin fell (%0.1f ns after CONTROL 0x%02x)", delay_ns,
                            after_write, control);
     if (value === 8'h04) begin
@@ -818,21 +833,29 @@ module ludlow_tb;
   // stops while it is selected and the chip takes a loss of lock. The read's
   // CS_N steps across the SPI target's release from that reset. Reads that
   // start before the release are discarded, and every later one is taken.
-  // With REFCLK selected (CONTROL 0x04) the PLL stops without a loss of lock,
-  // and every read is taken.
+  // The release must come LOCK_DISCARD_PERIODS after the LOCK pin falls,
+  // within the window. With REFCLK selected (CONTROL 0x04) the PLL stops
+  // without a loss of lock, and every read is taken.
   task automatic sweep_lock_loss();
     real delays [LOCK_SWEEP_POINTS];
     real after_writes [LOCK_SWEEP_POINTS];
+    real since_locks [LOCK_SWEEP_POINTS];
     int outcomes [LOCK_SWEEP_POINTS];
     int discarded;
     int last_discarded;
     int refclk_points;
     real after_write;
+    real since_lock;
+    real bound_ns;
     int first_taken;
     int outcome;
 
+    bound_ns = real'(LOCK_DISCARD_PERIODS) * period_ns;
     note($sformatf("loss-of-lock sweep: %0d reads from %0.1f to %0.1f ns after the LOCK pin falls",
                    LOCK_SWEEP_POINTS, LOCK_SWEEP_FIRST_NS, LOCK_SWEEP_LAST_NS));
+    note($sformatf("reads before %0.1f ns discarded, from %0.1f ns taken (%0d REFCLK periods, %0.1f ns either way)",
+                   bound_ns - LOCK_BOUND_WINDOW_NS, bound_ns + LOCK_BOUND_WINDOW_NS, LOCK_DISCARD_PERIODS,
+                   LOCK_BOUND_WINDOW_NS));
     lock_notes = 1'b0;
     spi.write(REG_PLL_DIV, 8'h04);
     spi.write(REG_IRQ_ENABLE, 8'h15);
@@ -841,9 +864,18 @@ module ludlow_tb;
     // PLL selected
     for (int point = 0; point < LOCK_SWEEP_POINTS; point++) begin
       delays[point] = LOCK_SWEEP_FIRST_NS + real'(point) * LOCK_SWEEP_STEP_NS;
-      lock_fall_read(8'h06, delays[point], IRQ_LOCK_LOST, outcomes[point], after_writes[point]);
+      lock_fall_read(8'h06, delays[point], IRQ_LOCK_LOST, outcomes[point], after_writes[point],
+                     since_locks[point]);
       note($sformatf("PLL selected, CS_N %0.1f ns after the LOCK pin fell (%0.1f ns after CONTROL 0x06): %s",
-                     delays[point], after_writes[point], outcome_text(outcomes[point])));
+                     since_locks[point], after_writes[point], outcome_text(outcomes[point])));
+
+      // Hold the outcome to the bound outside the window
+      if (since_locks[point] < bound_ns - LOCK_BOUND_WINDOW_NS && outcomes[point] == 1)
+        fail($sformatf("read taken with CS_N %0.1f ns after the LOCK pin fell, before %0.1f ns (%0d REFCLK periods)",
+                       since_locks[point], bound_ns, LOCK_DISCARD_PERIODS));
+      if (since_locks[point] > bound_ns + LOCK_BOUND_WINDOW_NS && outcomes[point] == 0)
+        fail($sformatf("read discarded with CS_N %0.1f ns after the LOCK pin fell, past %0.1f ns (%0d REFCLK periods)",
+                       since_locks[point], bound_ns, LOCK_DISCARD_PERIODS));
     end
 
     // Discarded up to one point and taken from the next
@@ -859,20 +891,20 @@ module ludlow_tb;
         first_taken = point;
       if (outcomes[point] == 0 && first_taken >= 0)
         fail($sformatf("read discarded with CS_N %0.1f ns after the LOCK pin fell, after one taken at %0.1f ns",
-                       delays[point], delays[first_taken]));
+                       since_locks[point], since_locks[first_taken]));
     end
     if (outcomes[0] != 0 || first_taken < 0)
       fail($sformatf("the sweep did not cross the release: %0d reads discarded, first taken at point %0d", discarded,
                      first_taken));
     else
       note($sformatf("reads discarded up to %0.1f ns, taken from %0.1f ns (%0.2f REFCLK periods) after LOCK fell",
-                     delays[last_discarded], delays[first_taken], delays[first_taken] / period_ns));
+                     since_locks[last_discarded], since_locks[first_taken], since_locks[first_taken] / period_ns));
 
     // REFCLK selected
     spi.write(REG_IRQ_STATUS, IRQ_LOCK_LOST);
     refclk_points = 0;
     for (int point = 0; point < LOCK_SWEEP_POINTS; point += REFCLK_SWEEP_EVERY) begin
-      lock_fall_read(8'h04, delays[point], 8'h00, outcome, after_write);
+      lock_fall_read(8'h04, delays[point], 8'h00, outcome, after_write, since_lock);
       refclk_points++;
       if (outcome != 1)
         fail($sformatf("REFCLK selected, CS_N %0.1f ns after the LOCK pin fell: read %s", delays[point],
@@ -1748,7 +1780,7 @@ module ludlow_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 44.288;
+      period_ns = REFCLK_PERIOD_NS;
       $display("no +period_ns given, REFCLK at %0.3f ns", period_ns);
     end
     refclk = 1'b0;
@@ -1801,7 +1833,7 @@ module ludlow_tb;
     if (!$value$plusargs("pll_unlock_ns=%f", unlock_ns))
       unlock_ns = 0.0;
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 44.288;
+      period_ns = REFCLK_PERIOD_NS;
     dsd_check.period_ns = period_ns;
 
     // Simulated time each run needs, with a margin
