@@ -212,6 +212,12 @@ for MISO was named as a candidate, but every tri-state pad of the kit has
 delay tables to 10 pF, their own pin included. The interface now gives MISO
 an 8 pF board load, which its pad meets, and the RTL stays as it is.
 
+Release 1.3 changes the RTL twice, each for a reason of that kind. Commit
+``b085fd6`` folds in ECO 1's line map, which release 1.2 had as a patch, and
+commit ``70aa64a`` mends the SPI target's release after a loss of lock, which
+the ``spi`` run's sweep shows failing before it (design review F1,
+``ludlow/release13.rst``).
+
 The stage reports that the flow writes sit beside them: ``synth_cells.txt``,
 ``floorplan.txt``, ``place_timing.txt`` and ``global_route.txt`` for each
 level that has them, and the ECO records ``dst_engine/6_eco*.txt`` and

@@ -113,6 +113,12 @@ from = ["u_spi.sclk_enable_reg", "u_spi.cs_wait_reg"]
 reason = "the SCLK side's resets, released from core registers while CS_N is high and SCLK is idle; the shift register's hold clears only while CS_N is high, and CS_N itself then releases the shift register"
 
 [[crossing]]
+scheme = "other"
+from = ["CS_N"]
+to = ["u_spi.cs_wait_reg"]
+reason = "CS_N high clears the SPI shift register's hold asynchronously; CS_N's fall releases that clear while the register's input equals its cleared value, since the input is 1 only while the SCLK side is in reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_pll.LOCK"]
 reason = "PLL lock, asynchronous to every clock, watched on REFCLK and on the core clock"

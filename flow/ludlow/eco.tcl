@@ -14,7 +14,7 @@ set_thread_count $::route_threads
 # extracted wires it reads, and its output stage
 # A full repair buffers and sizes for setup, slew, load and hold, a sizing
 # repair sizes up drivers for slew and load and buffers only for hold, and a
-# hold repair does hold alone.
+# hold repair sizes up drivers for slew and load and then repairs hold.
 set mode $::env(ECO_MODE)
 set kind $::env(ECO_REPAIR)
 set input $::env(ECO_INPUT)
@@ -91,7 +91,11 @@ if {$kind eq "full"} {
         }
     }
 } elseif {$kind eq "hold"} {
-    set repair {}
+    # Size up the drivers that the last pass's antenna diodes and new wires
+    # put over a limit, since no later pass sees them. Sizing keeps the wires.
+    set repair {
+        puts "eco: [size_up_drivers $::board_pad_pins 4] drivers sized up"
+    }
 } else {
     error "eco: unknown repair $kind"
 }
@@ -132,7 +136,8 @@ if {$kind eq "full"} {
     puts $record "$::eco_path_slew ns of slew sized up on paths under $::eco_path_slack ns of setup slack, and hold"
     puts $record "repair with a margin of $::eco_hold_margin ns at both corners,"
 } else {
-    puts $record "Hold repair with a margin of $::eco_hold_margin ns at both corners,"
+    puts $record "Drivers sized up for slew and load, and hold repair with a margin of $::eco_hold_margin ns"
+    puts $record "at both corners,"
 }
 puts $record "on the extracted wires of $wires, placed cells held."
 if {$mode eq "func"} {
