@@ -5,15 +5,15 @@ Each row is a flow stage as last run, at the slow corner (1.08 V, 125 C) with
 the functional constraints, 5% derates and 0.33 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
-flow's sessions after the tree load both corners. The release 1.1 rows come
-from the release 1.1 build, ``make signoff`` run in a fresh clone of commit
-``2d37a59`` with an empty build folder (``dst_engine/backend.rst`` and
-``ludlow/backend.rst``, Release 1.1 build). The release 1.2 build (commit
-``a954578``, with the ECO's sign-off again at ``3e99343``) rebuilt both levels
-to the same final layouts and sign-off figures, and the ECO 1 rows come from
-it (``ludlow/eco1.rst``). The
-partition's global route is its probe stage on the same placement. The
-chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
+flow's sessions after the tree load both corners. The rows come from the
+release 1.3 build, ``make -j2 signoff`` run in a fresh clone of commit
+``f20dbde`` with an empty build folder (``ludlow/release13.rst``). Its
+partition stages wrote the same records as the release 1.1 and 1.2 builds
+(``dst_engine/backend.rst``). The chip's ECO row takes its functional figures
+from sign-off, since the flow's last pass reports the shift mode. The rows
+marked 1.2 are ECO 1's, from the release 1.2 build (commit ``a954578``,
+``ludlow/eco1.rst``), which make no longer runs. The partition's global route
+is its probe stage on the same placement.
 
 .. list-table::
    :header-rows: 1
@@ -89,56 +89,56 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - \-
      - \-
-     - 181,381 (10,119 cells)
+     - 185,357 (10,416 cells)
    * - ``ludlow``
      - clock tree
-     - +0.372
+     - +0.017
      - 0
-     - +0.193 (slow), +0.050 (fast)
+     - +0.219 (slow), +0.053 (fast)
      - \-
      - \-
      - \-
    * - ``ludlow``
      - global route
-     - +0.219
+     - +0.074
      - 0
-     - +0.236 (slow), +0.095 (fast)
+     - +0.162 (slow), +0.060 (fast)
      - 0
      - \-
      - \-
    * - ``ludlow``
      - detailed route, extracted
-     - -1.466
-     - -14.837
-     - +0.357 (slow), +0.117 (fast)
+     - -1.731
+     - -7.421
+     - +0.330 (slow), +0.104 (fast)
      - \-
      - 0 router markers
      - \-
    * - ``ludlow``
      - ECO, four passes, extracted
-     - +0.228
+     - +0.589
      - 0
-     - +0.357 (slow), +0.054 (fast)
+     - +0.340 (slow), +0.072 (fast)
      - \-
      - 0 router markers
-     - 266,127
+     - 266,229
    * - ``ludlow``
      - sign-off (SIGNOFF OPEN)
-     - +0.228
+     - +0.589
      - 0
-     - +0.054 (fast)
+     - +0.072 (fast)
      - \-
      - kit deck: PASS
-     - 266,127
+     - 266,229
    * - both
      - flat timing
-     - +0.228
+     - +0.589
      - 0
-     - +0.054 (fast)
+     - +0.035 (fast)
      - \-
      - \-
      - \-
-   * - ``ludlow`` ECO 1
+   * - ``ludlow`` ECO 1 (1.2)
      - patch, extracted
      - +0.235
      - 0
@@ -146,7 +146,7 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - 0 router markers
      - \-
-   * - ``ludlow`` ECO 1
+   * - ``ludlow`` ECO 1 (1.2)
      - functional and shift hold
      - +0.235
      - 0
@@ -154,7 +154,7 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - 0 router markers
      - 271,160
-   * - ``ludlow`` ECO 1
+   * - ``ludlow`` ECO 1 (1.2)
      - sign-off (SIGNOFF OPEN)
      - +0.235
      - 0
@@ -162,7 +162,7 @@ chip's sign-off run and what it leaves open are in ``ludlow/backend.rst``.
      - \-
      - kit deck: PASS
      - 271,160
-   * - both, ECO 1
+   * - both, ECO 1 (1.2)
      - flat timing
      - +0.235
      - 0
@@ -199,6 +199,9 @@ Record                                 What it decided
                                        goals, the attempts at the nets-rerouted
                                        ceiling, the held routing that met it,
                                        and its sign-off
+``ludlow/release13.rst``               the SPI target's release after a loss of lock,
+                                       the new chip run, the last ECO pass's sizing,
+                                       and release 1.3's sign-off
 =====================================  ==============================================
 
 RTL freeze

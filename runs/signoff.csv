@@ -15,21 +15,21 @@ dst_engine,timed_endpoints,24203
 dst_engine,wire_length_um,1.27542e+06
 ludlow,bench_decode_cycles,45912
 ludlow,bench_decoded_bits,15304
-ludlow,cell_area_um2,266127
+ludlow,cell_area_um2,266229
 ludlow,core_area_um2,4.72805e+06
 ludlow,cycles_per_bit,3
 ludlow,die_area_um2,8.65865e+06
-ludlow,excepted_endpoints,313
-ludlow,exceptions,47
-ludlow,hold_slack_ns,0.053851
+ludlow,excepted_endpoints,309
+ludlow,exceptions,49
+ludlow,hold_slack_ns,0.072146
 ludlow,max_delays_ns,156.432
 ludlow,multicycles,2
 ludlow,period_ns,44.288
-ludlow,power_mw,84.7918
-ludlow,setup_slack_ns,0.228424
-ludlow,synth_cells,10119
-ludlow,timed_endpoints,13838
-ludlow,wire_length_um,998715
+ludlow,power_mw,84.908
+ludlow,setup_slack_ns,0.588707
+ludlow,synth_cells,10388
+ludlow,timed_endpoints,14065
+ludlow,wire_length_um,1.02239e+06
 ludlow_eco1,bench_decode_cycles,45912
 ludlow_eco1,bench_decoded_bits,15304
 ludlow_eco1,cell_area_um2,271160

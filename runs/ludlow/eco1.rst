@@ -8,6 +8,11 @@ the testbench change ``eco/tb.patch``, and ``make eco1`` applies both to a
 copy under ``build/eco1/src``, synthesizes the copy and patches the release
 1.1 chip's final database. The partition does not change.
 
+Release 1.3 folds ECO 1's patches into the RTL and testbench and lays the chip
+out again, so make and CI no longer run this stage. Its patches and scripts
+stay in ``eco/`` and ``flow/eco1/`` (with its sign-off configuration, then in
+``signoff/``), and run at commit ``ef8e9f3`` (tag ``v1.2``).
+
 Plan and goals
 --------------
 
