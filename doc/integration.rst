@@ -126,7 +126,7 @@ Step  Bytes on MOSI                       Effect
 1     0x80, any, any                      read ID, which returns 0x4C in the third byte
 2     0x03, 0x04                          PLL_DIV: DIVN = 4 and DIVM = 0 (the reset values, for
                                           90.3168 MHz), taken only while PLL_RESET is 1
-2a    0x11, map0, map1, map2              LINE_MAP0 to LINE_MAP2 (release 1.2), if the board needs
+2a    0x11, map0, map1, map2              LINE_MAP0 to LINE_MAP2 (1.2 and later), if the board needs
                                           another line order than the reset one
 3     0x05, enables, and in a second      IRQ_ENABLE and OUT_START, if you need other than the reset
       transfer 0x10, level                values
@@ -160,8 +160,10 @@ SOFT_RESET OUTPUT keeps it.
 
 If LOCK falls while the PLL is selected, the chip switches the core back to
 REFCLK, resets the core logic and sets LOCK_LOST in IRQ_STATUS. CONTROL
-returns to 0x04, and PLL_DIV and IRQ_ENABLE keep their values. Clear the flag
-(0x06, 0x20) and repeat the bring-up from step 4. The PLL interface note
+returns to 0x04, and PLL_DIV and IRQ_ENABLE keep their values. A transfer
+whose CS_N falls within 8 REFCLK periods (354 ns) of the LOCK pin's fall is
+discarded whole (interface, SPI), so start the next one after that. Clear the
+flag (0x06, 0x20) and repeat the bring-up from step 4. The PLL interface note
 (Loss of lock) gives the details.
 
 Scan test
@@ -170,10 +172,9 @@ Scan test
 Four scan chains run in on SDATA[3:0] and out on DSD[3:0], shifted by REFCLK
 at 20 MHz with SCAN_EN high. Each chain passes from its SDATA pad through the
 partition's flops and then the chip's, and ends on a rising-edge flop. In
-release 1.2 each chain holds 823 partition flops, and the chip's part of
-chains 0 to 3 holds 584, 618, 581 and 581 flops. ECO 1's 37 line-map
-registers are in chain 1, which held 581 chip flops in release 1.1. Set up
-the tester as follows:
+release 1.3 each chain holds 823 partition flops, and the chip's part of
+chains 0 to 3 holds 592, 591, 591 and 591 flops. Set up the tester as
+follows:
 
 ==========  ===========================================================================
 Pin         Setting
@@ -218,7 +219,7 @@ The chip's last sign-off run gave SIGNOFF OPEN. Every item that keeps it open
 is listed with its cause and smallest case in ``signoff/pending``, one line an
 item, and that file is the current list. The read-me at the top of the
 repository summarizes the items under What is closed and what is open, and its
-results table names the run that gave each figure. In release 1.2 the list
+results table names the run that gave each figure. In release 1.3 the list
 holds one item for the chip, a fault of the sign-off command rather than of
 the chip:
 
