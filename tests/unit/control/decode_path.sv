@@ -18,6 +18,8 @@ module decode_path (
     output logic       dsdclk,
     input  logic       run,
     input  logic [7:0] out_start,
+    input  logic [17:0] line_map,
+    output logic       sample_load,
     output logic       busy,
     output logic       playing,
     output logic       frame_done_event,
@@ -124,6 +126,9 @@ module decode_path (
             end
         end
     end
+
+    // Load a sample at the end of each DSDCLK period
+    assign sample_load = playing && dsd_divider == 5'd31;
 
     // Shift one scan flop a chain
     always_ff @(posedge clk) begin

@@ -419,7 +419,8 @@ module tb_ludlow;
         check(burst[0] === 8'h15 && burst[11] === 8'h5A, "burst after writes");
         spi_write_cut(OUT_START, 8'hFF, 7);
         expect_read(OUT_START, 8'h5A, "byte cut short by CS_N");
-        expect_read(7'h11, 8'h00, "unlisted address");
+        expect_read(7'h11, 8'h10, "LINE_MAP0 reset value");
+        expect_read(7'h14, 8'h00, "unlisted address");
         expect_read(7'h7F, 8'h00, "top address");
 
         bring_up(8'h04);

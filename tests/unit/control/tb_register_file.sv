@@ -12,6 +12,9 @@ module tb_register_file;
     localparam logic [6:0] IRQ_STATUS = 7'h06;
     localparam logic [6:0] SNAPSHOT = 7'h07;
     localparam logic [6:0] OUT_START = 7'h10;
+    localparam logic [6:0] LINE_MAP0 = 7'h11;
+    localparam logic [6:0] LINE_MAP1 = 7'h12;
+    localparam logic [6:0] LINE_MAP2 = 7'h13;
 
     logic       clk;
     logic       rst_chip_n;
@@ -35,6 +38,7 @@ module tb_register_file;
     logic [5:0] divn;
     logic [1:0] divm;
     logic [7:0] out_start;
+    logic [17:0] line_map;
     logic       irq;
 
     int         errors;
@@ -62,6 +66,7 @@ module tb_register_file;
         .decode_error_event (events[4]),
         .bit_event          (bit_event),
         .lock_lost          (events[5]),
+        .sample_load        (1'b0),
         .run                (run),
         .clk_sel            (clk_sel),
         .pll_reset          (pll_reset),
@@ -69,6 +74,7 @@ module tb_register_file;
         .divn               (divn),
         .divm               (divm),
         .out_start          (out_start),
+        .line_map           (line_map),
         .irq                (irq)
     );
 
@@ -160,7 +166,10 @@ module tb_register_file;
         expect_read(IRQ_STATUS, 8'h00, "IRQ_STATUS");
         expect_read(SNAPSHOT, 8'h00, "SNAPSHOT");
         expect_read(OUT_START, 8'h10, "OUT_START");
-        for (int address = 8'h11; address < 8'h80; address++) begin
+        expect_read(LINE_MAP0, 8'h10, "LINE_MAP0");
+        expect_read(LINE_MAP1, 8'h32, "LINE_MAP1");
+        expect_read(LINE_MAP2, 8'h54, "LINE_MAP2");
+        for (int address = 8'h14; address < 8'h80; address++) begin
             write(address[6:0], 8'hFF);
         end
         write(7'h00, 8'hFF);
@@ -168,7 +177,8 @@ module tb_register_file;
         write(7'h08, 8'hFF);
         write(7'h0F, 8'hFF);
         for (int address = 8'h00; address < 8'h80; address++) begin
-            if (address != 8'h00 && address != 8'h01 && address != 8'h03 && address != 8'h10) begin
+            if (address != 8'h00 && address != 8'h01 && address != 8'h03 && address != 8'h10
+                    && (address < 8'h11 || address > 8'h13)) begin
                 expect_read(address[6:0], 8'h00, "after writes elsewhere");
             end
         end

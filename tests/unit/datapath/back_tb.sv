@@ -98,6 +98,8 @@ module back_tb;
         .read_grant      (read_grant),
         .read_valid      (read_valid),
         .read_sample     (read_sample),
+        .line_map        ({3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0}),
+        .sample_load     (),
         .dsd             (dsd),
         .dsdclk          (dsdclk),
         .playing         (playing),
