@@ -328,8 +328,7 @@ silent slots of the bit buffer count samples instead. The two phases agree
 from an OUTPUT reset or RST_N through the first start until the first
 underflow or stop. After that they may differ, because the period count
 restarts at every start and advances in underflow periods, while the sample
-count does neither. The line map is in release 1.2, which is release 1.1
-with ECO 1.
+count does neither. The line map exists from release 1.2.
 
 Memories
 --------
