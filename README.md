@@ -143,7 +143,8 @@ simulation, the testbench, mutants and coverage under `signoff run --only`,
 and both levels' flows through placement with their checks (the chip's
 utilization fault case included) and `signoff run --early`, and ends with
 `ci: N passed, M failed`. A check that leaves no verdict counts as failed.
-{CI_LINE}
+A fresh clone of commit `f2950be` with an empty HOME gave `ci: 15 passed, 0
+failed` in 742 s.
 
 Each flow stage is a make target that is redone only when the content of its
 inputs changes (`make help` lists them). The main targets are:
