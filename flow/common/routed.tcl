@@ -150,38 +150,71 @@ proc eco_round {repair prefix} {
     return [list $rerouted [router_violations ${prefix}_drc.rpt] $rounds $antennas]
 }
 
-# Count the pins over their slew and load limits, and give the worst hold slack
-# Pins that match a pattern in skip are left out, such as pads that face a
-# board load above their own limits.
-proc eco_misses {{skip {}}} {
+# The pins over their slew or load limit, each as a pair of its limit's kind
+# (slew or capacitance) and its name, less those that match a pattern in skip
+# report_check_types -violators takes a slack within 1e-15 of zero for met,
+# and a load's slack is in farads there, so it leaves out loads up to 1 fF
+# over their limit, which sign-off counts. The worst pins of each kind are
+# listed with their slacks instead, and each one marked VIOLATED is taken.
+proc limit_misses {{skip {}}} {
+    set count 2000
     utl::redirectStringBegin
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types -max_slew -max_capacitance -max_count $count -digits 6 -no_line_splits
     set report [utl::redirectStringEnd]
-    set slews 0
-    set loads 0
+    set misses {}
+    set listed [dict create slew 0 capacitance 0]
+    set violated [dict create slew 0 capacitance 0]
     set section ""
     foreach line [split $report \n] {
         if {[regexp {^max (slew|capacitance)} $line -> section]} {
             continue
         }
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+        if {[regexp {^\s*$|^Pin\s|^-+$} $line]} {
             continue
         }
+        if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\((MET|VIOLATED)\)$} $line -> pin state]} {
+            error "limits: unread line in the slew and load report: $line"
+        }
+        if {$section eq ""} {
+            error "limits: pin $pin outside a slew or load section"
+        }
+        dict incr listed $section
+        if {$state ne "VIOLATED"} {
+            continue
+        }
+        dict incr violated $section
         set skipped 0
         foreach pattern $skip {
             if {[string match $pattern $pin]} {
                 set skipped 1
             }
         }
-        if {$skipped} {
-            continue
+        if {!$skipped} {
+            lappend misses [list $section $pin]
         }
-        if {$section eq "slew"} {
+    }
+    dict for {section listed_count} $listed {
+        if {$listed_count == 0} {
+            error "limits: no pin listed with a max $section limit"
+        }
+        if {[dict get $violated $section] >= $count} {
+            error "limits: $count or more pins over their $section limit, more than the report lists"
+        }
+    }
+    return $misses
+}
+
+# Count the pins over their slew and load limits, and give the worst hold slack
+# Pins that match a pattern in skip are left out, such as pads that face a
+# board load above their own limits.
+proc eco_misses {{skip {}}} {
+    set slews 0
+    set loads 0
+    foreach miss [limit_misses $skip] {
+        if {[lindex $miss 0] eq "slew"} {
             incr slews
-        } elseif {$section eq "capacitance"} {
-            incr loads
         } else {
-            error "eco: violator $pin outside a slew or load section"
+            incr loads
         }
     }
     return [list $slews $loads [sta::time_sta_ui [sta::worst_slack_cmd min]]]

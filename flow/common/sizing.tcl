@@ -1,24 +1,11 @@
 # Driver sizing on extracted wires
 
 # Pins over their slew or load limit, less those that match a pattern in skip
+# (limit_misses, in flow/common/routed.tcl)
 proc limit_violators {skip} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set report [utl::redirectStringEnd]
     set pins {}
-    foreach line [split $report \n] {
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set skipped 0
-        foreach pattern $skip {
-            if {[string match $pattern $name]} {
-                set skipped 1
-            }
-        }
-        if {!$skipped} {
-            lappend pins $name
-        }
+    foreach miss [limit_misses $skip] {
+        lappend pins [lindex $miss 1]
     }
     return [lsort -unique $pins]
 }

@@ -52,8 +52,59 @@ foreach line [summary_lines {slow fast} $clock] {
 }
 lassign [eco_misses $::board_pad_pins] slews_before loads_before hold_before
 
+# Put a delay cell in front of each endpoint that a path from an input port
+# reaches under the hold margin, measured on the extracted wires before any
+# repair
+# repair_timing judges a net that it has tried on its own estimate of the
+# wires, and on a long net from an input pad that estimate can read nearly
+# twice the extracted capacitance, so that it counts such a path's hold miss
+# as met and leaves it. An endpoint gets its cell only where its setup slack
+# in this mode leaves room for it. Returns the count of cells added.
+proc delay_port_hold_misses {margin cell setup_room} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # Read the paths before any other query, which can free them
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        lappend misses [list [get_full_name [get_property $path_end startpoint]] \
+                            [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    }
+    set endpoints {}
+    foreach miss $misses {
+        lassign $miss start name slack
+        if {[get_ports -quiet $start] eq ""} {
+            continue
+        }
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup < $setup_room} {
+            puts [format "eco: %s from %s misses hold by %.3f ns, but has %.3f ns of setup slack" \
+                      $name $start [expr {$margin - $slack}] $setup]
+            continue
+        }
+        lappend endpoints [list $name $start $slack]
+    }
+    set count 0
+    foreach entry [lsort -unique -index 0 $endpoints] {
+        lassign $entry name start slack
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_port_hold_delay$count -net_name eco_port_hold_net$count
+        puts [format "eco: %s from %s at %.3f ns of hold slack delayed by %s" $name $start $slack $cell]
+        incr count
+    }
+    return $count
+}
+
 # Repair on the extracted wires, placed cells held
 puts "eco: [remove_fill] fill cells removed"
+set port_delay_count 0
+set port_delays {
+    set ::port_delay_count [delay_port_hold_misses $::eco_hold_margin $::eco_port_hold_cell $::eco_port_setup_room]
+}
 if {$kind eq "full"} {
     set repair {
         repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
@@ -99,6 +150,7 @@ if {$kind eq "full"} {
 } else {
     error "eco: unknown repair $kind"
 }
+set repair "$port_delays$repair"
 append repair {
     unset_dont_use $::hold_delay_cells
     repair_timing -hold -hold_margin $::eco_hold_margin
@@ -139,6 +191,8 @@ if {$kind eq "full"} {
     puts $record "Drivers sized up for slew and load, and hold repair with a margin of $::eco_hold_margin ns"
     puts $record "at both corners,"
 }
+puts $record "each after delay cells ($::eco_port_hold_cell) in front of the endpoints that paths from input"
+puts $record "ports reach under the hold margin, where $::eco_port_setup_room ns of setup slack leaves room,"
 puts $record "on the extracted wires of $wires, placed cells held."
 if {$mode eq "func"} {
     puts $record "DSD is left to sign-off."
@@ -149,6 +203,7 @@ puts $record [format "%-34s %9d %9d" "pins over their slew limit" $slews_before 
 puts $record [format "%-34s %9d %9d" "pins over their load limit" $loads_before $loads]
 puts $record [format "%-34s %9.3f %9.3f" "worst hold slack (ns)" $hold_before $hold]
 puts $record ""
+puts $record [format "%-34s %9d" "port paths delayed for hold" $port_delay_count]
 puts $record [format "%-34s %9d" "nets routed again" $rerouted]
 puts $record [format "%-34s %9d" "router violations" $violations]
 puts $record [format "%-34s %9d" "antenna rounds" $antenna_rounds]
@@ -162,5 +217,8 @@ close $record
 
 if {$violations > 0 || $antenna_count > 0} {
     error "eco: $violations router violations and $antenna_count antenna nets left, see $build_dir/reports"
+}
+if {$hold < 0} {
+    error [format "eco: hold misses by %.3f ns on the extracted wires after the pass, see runs/ludlow/%s.txt" [expr {-$hold}] $output]
 }
 file rename -force $build_dir/$output.db.tmp $build_dir/$output.odb

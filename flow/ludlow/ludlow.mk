@@ -139,7 +139,7 @@ $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v: $(CHIP_BUILD)/6_final.odb
 # Timing repair on the routed layout, functional passes and then a shift pass,
 # each routing its own changes
 $(CHIP_BUILD)/stamps/eco: $(CHIP_BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift eco_hold_margin eco_slew_margin eco_cap_margin \
+	@$(STAMP) $@ --config $(CHIP_CONFIG) sdc_func sdc_shift eco_hold_margin eco_port_hold_cell eco_port_setup_room eco_slew_margin eco_cap_margin \
 		eco_path_slew eco_path_slack board_pad_pins setup_margin hold_delay_cells antenna_diode antenna_route_rounds fill_cells route_threads route_iterations \
 		-- $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/5_route_slow.spef $(CHIP_BUILD)/5_route_fast.spef \
 		flow/ludlow/eco.tcl flow/ludlow/flow_sdc.tcl flow/dst_engine/summary.tcl flow/common/routed.tcl flow/common/sizing.tcl \
