@@ -277,9 +277,9 @@ set ::eco_hold_margin 0.05
 set ::eco_slew_margin 10
 set ::eco_cap_margin 20
 
-# Each pass first puts this delay cell in front of every endpoint that a path
-# from an input port reaches under the hold margin on the extracted wires,
-# where the endpoint has this much setup slack (ns) in the pass's mode
+# The hold pass first puts this delay cell in front of every endpoint that a
+# path from an input port reaches under the hold margin on the extracted
+# wires, where the endpoint has this much setup slack (ns) in the pass's mode
 # (flow/ludlow/eco.tcl). The cell gives about 0.6 ns at a light load in the
 # kit's slow Liberty.
 set ::eco_port_hold_cell sg13g2_dlygate4sd3_1

@@ -150,7 +150,12 @@ if {$kind eq "full"} {
 } else {
     error "eco: unknown repair $kind"
 }
-set repair "$port_delays$repair"
+# Only the hold pass, which is the last, delays port paths first; the
+# functional passes' full repairs buffer and size across the design, and each
+# pass stops below if its extracted wires still miss hold
+if {$kind eq "hold"} {
+    set repair "$port_delays$repair"
+}
 append repair {
     unset_dont_use $::hold_delay_cells
     repair_timing -hold -hold_margin $::eco_hold_margin
@@ -188,11 +193,11 @@ if {$kind eq "full"} {
     puts $record "$::eco_path_slew ns of slew sized up on paths under $::eco_path_slack ns of setup slack, and hold"
     puts $record "repair with a margin of $::eco_hold_margin ns at both corners,"
 } else {
-    puts $record "Drivers sized up for slew and load, and hold repair with a margin of $::eco_hold_margin ns"
+    puts $record "Delay cells ($::eco_port_hold_cell) in front of the endpoints that paths from input ports"
+    puts $record "reach under the hold margin, where $::eco_port_setup_room ns of setup slack leaves room, then"
+    puts $record "drivers sized up for slew and load, and hold repair with a margin of $::eco_hold_margin ns"
     puts $record "at both corners,"
 }
-puts $record "each after delay cells ($::eco_port_hold_cell) in front of the endpoints that paths from input"
-puts $record "ports reach under the hold margin, where $::eco_port_setup_room ns of setup slack leaves room,"
 puts $record "on the extracted wires of $wires, placed cells held."
 if {$mode eq "func"} {
     puts $record "DSD is left to sign-off."
