@@ -172,7 +172,7 @@ Scan test
 Four scan chains run in on SDATA[3:0] and out on DSD[3:0], shifted by REFCLK
 at 20 MHz with SCAN_EN high. Each chain passes from its SDATA pad through the
 partition's flops and then the chip's, and ends on a rising-edge flop. In
-release 1.3 each chain holds 823 partition flops, and the chip's part of
+release 1.4 each chain holds 823 partition flops, and the chip's part of
 chains 0 to 3 holds 592, 591, 591 and 591 flops. Set up the tester as
 follows:
 
@@ -219,7 +219,7 @@ The chip's last sign-off run gave SIGNOFF OPEN. Every item that keeps it open
 is listed with its cause and smallest case in ``signoff/pending``, one line an
 item, and that file is the current list. The read-me at the top of the
 repository summarizes the items under What is closed and what is open, and its
-results table names the run that gave each figure. In release 1.3 the list
+results table names the run that gave each figure. In release 1.4 the list
 holds one item for the chip, a fault of the sign-off command rather than of
 the chip:
 

@@ -6,14 +6,15 @@ the functional constraints, 5% derates and 0.33 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
 flow's sessions after the tree load both corners. The rows come from the
-release 1.3 build, ``make -j2 signoff`` run in a fresh clone of commit
-``f20dbde`` with an empty build folder (``ludlow/release13.rst``). Its
-partition stages wrote the same records as the release 1.1 and 1.2 builds
-(``dst_engine/backend.rst``). The chip's ECO row takes its functional figures
-from sign-off, since the flow's last pass reports the shift mode. The rows
-marked 1.2 are ECO 1's, from the release 1.2 build (commit ``a954578``,
-``ludlow/eco1.rst``), which make no longer runs. The partition's global route
-is its probe stage on the same placement.
+release 1.4 build, ``make -j2 signoff`` run in a fresh clone of commit
+``27c1bb1`` with an empty build folder (``ludlow/release14.rst``). With the
+tools now installed, the partition's synthesis, placement and global-route
+probe gave the same records as in releases 1.1 to 1.3, and every stage from
+the clock trees on gave other figures at both levels. The chip's ECO row
+takes its functional figures from sign-off, since the flow's last pass
+reports the shift mode. The rows marked 1.2 are ECO 1's, from the release 1.2
+build (commit ``a954578``, ``ludlow/eco1.rst``), which make no longer runs.
+The partition's global route is its probe stage on the same placement.
 
 .. list-table::
    :header-rows: 1
@@ -52,36 +53,36 @@ is its probe stage on the same placement.
      - \-
    * - ``dst_engine``
      - clock tree
-     - +0.450
+     - +0.618
      - 0
-     - +0.110 (slow), +0.050 (fast)
+     - +0.096 (slow), +0.047 (fast)
      - \-
      - \-
      - \-
    * - ``dst_engine``
      - detailed route, extracted
-     - +0.332
+     - +0.466
      - 0
-     - +0.240 (slow), +0.040 (fast)
+     - +0.306 (slow), +0.005 (fast)
      - 0
      - 0 router markers
      - \-
    * - ``dst_engine``
      - ECO, two passes, extracted
-     - +0.222
+     - +0.336
      - 0
-     - +0.259 (slow), +0.077 (fast)
+     - +0.307 (slow), +0.053 (fast)
      - \-
      - 0 router markers
-     - 411,288
+     - 409,283
    * - ``dst_engine``
      - sign-off (SIGNOFF PASS)
-     - +0.225
+     - +0.337
      - 0
-     - +0.077 (fast)
+     - +0.053 (fast)
      - \-
      - kit deck: PASS
-     - 411,288
+     - 409,283
    * - ``ludlow``
      - synthesis
      - \-
@@ -92,49 +93,49 @@ is its probe stage on the same placement.
      - 185,357 (10,416 cells)
    * - ``ludlow``
      - clock tree
-     - +0.017
+     - +0.092
      - 0
-     - +0.219 (slow), +0.053 (fast)
+     - +0.118 (slow), +0.050 (fast)
      - \-
      - \-
      - \-
    * - ``ludlow``
      - global route
-     - +0.074
+     - +0.156
      - 0
-     - +0.162 (slow), +0.060 (fast)
+     - +0.268 (slow), +0.137 (fast)
      - 0
      - \-
      - \-
    * - ``ludlow``
      - detailed route, extracted
-     - -1.731
-     - -7.421
-     - +0.330 (slow), +0.104 (fast)
+     - -0.664
+     - -3.028
+     - +0.140 (slow), -0.044 (fast)
      - \-
      - 0 router markers
      - \-
    * - ``ludlow``
      - ECO, four passes, extracted
-     - +0.589
+     - +0.265
      - 0
-     - +0.340 (slow), +0.072 (fast)
+     - +0.187 (slow), +0.059 (fast)
      - \-
      - 0 router markers
-     - 266,229
+     - 265,929
    * - ``ludlow``
      - sign-off (SIGNOFF OPEN)
-     - +0.589
+     - +0.265
      - 0
-     - +0.072 (fast)
+     - +0.059 (fast)
      - \-
      - kit deck: PASS
-     - 266,229
+     - 265,929
    * - both
      - flat timing
-     - +0.589
+     - +0.265
      - 0
-     - +0.035 (fast)
+     - +0.055 (fast)
      - \-
      - \-
      - \-
@@ -202,6 +203,9 @@ Record                                 What it decided
 ``ludlow/release13.rst``               the SPI target's release after a loss of lock,
                                        the new chip run, the last ECO pass's sizing,
                                        and release 1.3's sign-off
+``ludlow/release14.rst``               the ECOs' count of loads just over their limit,
+                                       the delay cells on port paths in the shift
+                                       pass, and release 1.4's sign-off
 =====================================  ==============================================
 
 RTL freeze

@@ -15,12 +15,22 @@ The specification, the interface document, the pad list, the PLL interface
 note, the integration guide and the design review are in `doc/`. The run
 records are in `runs/`, whose read-me holds the table of runs.
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3. Its chip is laid out again from RTL that holds the
-LINE_MAP registers of release 1.2 (interface, LINE_MAP) and a mended SPI
-target. The partition's RTL and flow are those of releases 1.1 and 1.2, and
-its stage records come out unchanged. What changed:
+This is release 1.4. It builds release 1.3's RTL, testbench, constraints and
+sign-off configuration with two mended flow steps. With the tools now
+installed, a build of release 1.3 (commit `1f2ba23`) from an empty build
+folder laid both levels out differently from release 1.3's records from the
+clock trees on, and sign-off failed at both levels on misses that the flow
+had not seen. What changed (`runs/ludlow/release14.rst`):
+
+| Change | Where | Covered by |
+|---|---|---|
+| The ECOs' count of pins over a slew or load limit read `report_check_types -violators`, which takes a load up to 1 fF over its limit for met, so the partition's ECO left place3925/X at 300.7 fF against 300. The count now lists the worst pins with their slacks and takes every one over its limit | `flow/common/routed.tcl`, `flow/common/sizing.tcl` | the partition's sign-off electrical check; the count finds that pin on the `1f2ba23` build's database, where the old count found none |
+| The chip's shift ECO pass left MOSI to `u_spi.shift_in[0]_reg/D` at -0.163 ns at the slow corner, since `repair_timing` judged the pad's net on its own estimate. The pass now first puts a delay cell in front of each endpoint that a path from an input port reaches under the hold margin on the extracted wires, and every chip ECO pass stops if its extracted wires still miss hold | `flow/ludlow/eco.tcl`, `flow/ludlow/config.tcl` | the chip's sign-off slack check; the stop seen to fail on the `1f2ba23` build with the delay step disabled |
+
+The RTL, testbench and constraints of release 1.3 stand. Release
+1.3 changed:
 
 | Change | Where | Covered by |
 |---|---|---|
@@ -33,8 +43,9 @@ its stage records come out unchanged. What changed:
 ECO 1 is no longer built. Its patches (`eco/`), its scripts (`flow/eco1/`)
 and its sign-off configuration (`flow/eco1/ludlow_eco1.toml`) stay in the
 tree, outside the build and CI, and run at commit `ef8e9f3` (tag `v1.2`),
-whose `make` builds release 1.2. Its record is `runs/ludlow/eco1.rst`, and the
-record of this release's run is `runs/ludlow/release13.rst`.
+whose `make` builds release 1.2. Its record is `runs/ludlow/eco1.rst`. The
+record of release 1.3's run is `runs/ludlow/release13.rst`, and that of this
+release's run is `runs/ludlow/release14.rst`.
 
 The partition `dst_engine` is signed off: its sign-off run gives SIGNOFF
 PASS. The chip is not signed off: its run gives SIGNOFF OPEN with one item
@@ -49,37 +60,39 @@ open, a fault of the command listed in `signoff/pending` (below).
 | partition | merged GDS, LEF, Liberty at the three corners, Verilog netlist with and without supply pins, SPEF at each corner, SDC of both modes |
 
 A manifest (`build/handoff/MANIFEST.tsv`, generated) gives each file's size,
-SHA-256 and the stage that made it; in the release build it listed 31 files. The release is tagged `v1.3` in this
-repository, which has no remote to push the tag to. Releases 1.2, 1.1 and
-1.0 keep their tags `v1.2`, `v1.1` and `v1.0`, and build from them.
+SHA-256 and the stage that made it; in the release build it listed 31 files. The release is tagged `v1.4` in this
+repository, which has no remote to push the tag to. Releases 1.3, 1.2, 1.1
+and 1.0 keep their tags `v1.3`, `v1.2`, `v1.1` and `v1.0`. Their records
+come from the tools that built them; with the tools now installed, a build
+of `v1.3` fails sign-off as described above.
 
 ## Targets and results
 
 Every figure below comes from the release build: `make -j2 signoff` from a
-fresh clone of commit `f20dbde` with an empty build folder, which built both
+fresh clone of commit `27c1bb1` with an empty build folder, which built both
 levels, ran sign-off on the partition and then the chip, and ran the own
 checks on the chip's database, followed by `make handoff` in the same
 folder. The figures of both sign-off runs are in `runs/signoff.csv` (its
 `ludlow_eco1` rows are release 1.2's), and the stage records in `runs/`
-(`runs/README.rst` holds the table of runs, and `runs/ludlow/release13.rst`
-compares release 1.3 with release 1.2).
+(`runs/README.rst` holds the table of runs, and `runs/ludlow/release14.rst`
+compares release 1.4 with release 1.3).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.33 ns uncertainty | slack >= 0 | partition +0.225 ns, chip +0.589 ns (sign-off at each level); flat across both levels +0.589 ns | sign-off, `tests/flat` |
-| Hold, fast corner | slack >= 0 | partition +0.077 ns, chip +0.072 ns (sign-off, both modes); flat +0.035 ns | as above |
-| Shift at 20 MHz | slack >= 0 | flat: setup +3.196 ns, hold +0.035 ns | `tests/flat` |
+| Core clock, slow corner, 5% OCV, 0.33 ns uncertainty | slack >= 0 | partition +0.337 ns, chip +0.265 ns (sign-off at each level); flat across both levels +0.265 ns | sign-off, `tests/flat` |
+| Hold, every corner | slack >= 0 | partition +0.053 ns, chip +0.059 ns (sign-off, both modes, worst at the fast corner; shift at the slow corner +0.187 ns); flat +0.055 ns | as above |
+| Shift at 20 MHz | slack >= 0 | flat: setup +2.286 ns, hold +0.055 ns | `tests/flat` |
 | Sustained decode | <= 4.25 cycles a bit over >= 40,000 cycles | 3.000 (45,912 cycles, 15,304 bits), with a reordered line map | sign-off bench run |
-| DSD within 5 ns of DSDCLK | 5 ns | worst DSD slack at slow, typical and fast: setup +2.767, +3.320 and +3.693 ns, hold +2.948, +3.806 and +4.241 ns | chip sign-off's timing sessions |
+| DSD within 5 ns of DSDCLK | 5 ns | worst DSD slack at slow, typical and fast: setup +3.084, +3.492 and +3.794 ns, hold +2.828, +3.730 and +4.194 ns | chip sign-off's timing sessions |
 | SREADY clock-to-out, MISO valid into 8 pF | 12 ns, 40 ns | both within sign-off's slack check, MISO passes the electrical check | chip sign-off |
-| Port registers near the mean clock arrival | 0.5 ns (core), 1.5 ns (shift) | chip 0.175 ns (core) and 1.047 ns (shift), partition 0.326 ns | sign-off |
-| Clock pin slew | 150 ps | chip 96 ps, partition 54 ps (typical corner) | sign-off |
-| Utilization over the L | 52% | 51.9% (chip cells 266,229 um2, partition cells 411,288 um2, SRAMs 1,718,464 um2, L 4,612,445 um2); 49.9% when placed, inside the placed band of 48% to 52% | `flow/check/utilization.py`, `flow/check/floorplan_check.py` |
+| Port registers near the mean clock arrival | 0.5 ns (core), 1.5 ns (shift) | chip 0.179 ns (core) and 0.996 ns (shift), partition 0.415 ns | sign-off |
+| Clock pin slew | 150 ps | chip 100 ps, partition 65 ps (typical corner) | sign-off |
+| Utilization over the L | 52% | 51.9% (chip cells 265,929 um2, partition cells 409,283 um2, SRAMs 1,718,464 um2, L 4,612,445 um2); 49.9% when placed, inside the placed band of 48% to 52% | `flow/check/utilization.py`, `flow/check/floorplan_check.py` |
 | Outline | chip <= 8,658,648 um2, partition <= 1,060,000 um2 | chip 2,994 x 2,892 um (8,658,648 um2), partition 1,000 x 1,060 um | sign-off goals |
-| Static IR drop | 2% chip, 1% partition, 3% AVDD | chip 0.678% (8.1 mV), partition 0.072% (sign-off); own estimate at the typical corner VDD 0.95% (1.05% with the partition's own), AVDD and AVSS 0.052% | sign-off, `tests/power` |
-| Power | | chip 84.9 mW over the workload; partition 31.0 mW (sign-off, typical corner); own estimate 69.4 mW in a full-rate decode window, pads at their own pins only | as above |
+| Static IR drop | 2% chip, 1% partition, 3% AVDD | chip 0.676% (8.1 mV), partition 0.038% (sign-off); own estimate at the typical corner VDD 0.94% (1.00% with the partition's own), AVDD and AVSS 0.052% | sign-off, `tests/power` |
+| Power | | chip 84.8 mW over the workload; partition 30.8 mW (sign-off, typical corner); own estimate 69.3 mW in a full-rate decode window, pads at their own pins only | as above |
 | DRC, LVS | no marker | both levels pass the kit's decks | sign-off |
-| Antennas | ratio 200 | both levels pass the kit's deck in sign-off; a stricter copy marks two gates over 200: 220.4 inside an SRAM's own layout, 0.4 over the 220 that the tool notes let stand, and 202.2 on a partition input | `runs/ludlow/strict_antenna.txt` |
+| Antennas | ratio 200 | both levels pass the kit's deck in sign-off; a stricter copy marks three gates over 200, all inside the probability table's SRAM: 266.3, over the 220 that the tool notes let stand, 206.2 and 200.01 | `runs/ludlow/strict_antenna.txt` |
 | Scan | four chains, 20 MHz | partition 4 x 823 flops, chip 592, 591, 591 and 591 flops behind them; shift simulation passes on both final netlists | `tests/scan` |
 | Coverage | 90% of lines and branches | chip 99.9% of lines and 99.3% of branches, partition 100% and 100% | sign-off |
 | Mutants | 85% of all, 70% of control | chip 29 of 30 and 19 of 20 in control, partition 27 of 30 and 20 of 20 | sign-off, `tb/README.rst` |
@@ -107,18 +120,21 @@ Open at the chip, in `signoff/pending`:
 |---|---|---|
 | routing | a fault of the command: top_layer counts the 28 signal ports, whose pins are the bond pads' TopMetal2 openings as in every pad ring | `make routed-layers`: no signal or clock wire above Metal5 at either level |
 
-The routing `tool:` row was tried again on signoff 1.6d with release 1.3's
+The routing `tool:` row was tried again on signoff 1.6d with release 1.4's
 database and fails the same way.
 
 Also open outside the sign-off run: a stricter copy of the kit's antenna
-deck, which counts no diode that only a higher metal joins, marks two gates
-in the release GDS while the kit's own deck passes, the same two as in
-releases 1.1 and 1.2. A gate inside the SRAM of coefficient bank 6 reaches
-220.4 (Metal2 and Metal3 inside the partition); by an estimate from the
-routed wire most of its metal lies inside the macro. A hold cell on the
-partition's input `tw_data[17]` reaches 202.2, within the 220 that the tool
-notes let stand against the limit of 200, and the SRAM's gate is 0.4 over
-it. Both stay listed (`runs/ludlow/backend.rst`, Antennas, stricter deck).
+deck, which counts no diode that only a higher metal joins, marks three gates
+in the release GDS while the kit's own deck passes. All three lie inside the
+probability table's SRAM in the partition (`prob_map.macro.macro`), near its
+address, clock and enable pins: one reaches 266.3 (Metal2 72.4, Metal3 162.6
+and Metal4 30.4), over the 220 that the tool notes let stand against the
+limit of 200, and the others 206.2 and 200.01. Their nets were not traced to
+a pin, and no repair was tried in this release; a diode beside the SRAM's
+address and control pins is the next step. The two gates that releases 1.1
+to 1.3 listed (220.4 inside coefficient bank 6's SRAM, 202.2 on a hold cell
+at the partition's input `tw_data[17]`) are not marked in this GDS
+(`runs/ludlow/strict_antenna.txt`).
 
 The testbench's loss-of-lock sweep stops the PLL before the core has moved
 onto it, so a loss of lock with the core already on the PLL is not swept
@@ -143,8 +159,8 @@ simulation, the testbench, mutants and coverage under `signoff run --only`,
 and both levels' flows through placement with their checks (the chip's
 utilization fault case included) and `signoff run --early`, and ends with
 `ci: N passed, M failed`. A check that leaves no verdict counts as failed.
-A fresh clone of commit `f2950be` with an empty HOME gave `ci: 15 passed, 0
-failed` in 742 s.
+A fresh clone of commit `27c1bb1` with an empty HOME gave `ci: 15 passed, 0
+failed` in 610 s.
 
 Each flow stage is a make target that is redone only when the content of its
 inputs changes (`make help` lists them). The main targets are:
