@@ -33,7 +33,8 @@ load up to 1 fF over its limit is neither listed nor counted. The flow's
 count (``limit_misses`` in ``flow/common/routed.tcl``, which both levels'
 ECOs and driver sizing use) now lists the 2,000 worst pins of each kind with
 their slacks and takes every one marked VIOLATED. It fails on a line it can't
-read, on an empty section and on a full list. Read on the partition's final
+read, on an empty section and on a full list; none of those three cases was
+exercised. Read on the partition's final
 database of the ``1f2ba23`` build, it gives ``place3925/X`` where the old
 count gave nothing. In release 1.4 the partition's first ECO pass counts that
 pin (0 before, 1 after), and its second pass sizes ``place3925`` from
