@@ -232,9 +232,9 @@ routing          the top-layer rule counts the 28 signal ports on the  no signal
 
 Two more things are open outside the sign-off run. A stricter copy of the
 kit's antenna deck, which counts no diode that only a higher metal joins,
-marks two gates in the release GDS while the kit's own deck passes: a gate
-inside one of the partition's coefficient SRAMs at a ratio of 220.4, and a
-hold cell on the partition's input tw_data[17] at 202.2, against a limit of
-200; the tool notes let up to 220 stand, which the SRAM's gate exceeds by
-0.4. The PLL's views are the data sheet's, so its duty cycle, jitter and layout are
-checked only as the PLL interface note describes.
+marks three gates in the release 1.4 GDS while the kit's own deck passes,
+all inside the partition's probability table SRAM near its address, clock
+and enable pins: 266.3, 206.2 and 200.01, against a limit of 200; the tool
+notes let up to 220 stand, which the first exceeds by 46.3. The PLL's views
+are the data sheet's, so its duty cycle, jitter and layout are checked only
+as the PLL interface note describes.

@@ -7,12 +7,13 @@ are ideal until the clock tree is built, so hold figures before it are not
 judged. Slack is in ns, area is standard-cell area in um2 without fill. The
 flow's sessions after the tree load both corners. The rows come from the
 release 1.4 build, ``make -j2 signoff`` run in a fresh clone of commit
-``27c1bb1`` with an empty build folder (``ludlow/release14.rst``). With the
-tools now installed, the partition's synthesis, placement and global-route
-probe gave the same records as in releases 1.1 to 1.3, and every stage from
-the clock trees on gave other figures at both levels. The chip's ECO row
-takes its functional figures from sign-off, since the flow's last pass
-reports the shift mode. The rows marked 1.2 are ECO 1's, from the release 1.2
+``27c1bb1`` with an empty build folder (``ludlow/release14.rst``). In that
+build the partition's synthesis, placement and global-route probe gave the
+same records as in releases 1.1 to 1.3, and every stage from the clock trees
+on gave other figures at both levels; how a build lays the design out from
+the clock trees on depends on the machine, not only on the tool versions.
+The chip's ECO row takes its functional figures from sign-off, since the
+flow's last pass reports the shift mode. The rows marked 1.2 are ECO 1's, from the release 1.2
 build (commit ``a954578``, ``ludlow/eco1.rst``), which make no longer runs.
 The partition's global route is its probe stage on the same placement.
 

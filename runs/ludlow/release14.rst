@@ -1,9 +1,9 @@
-Release 1.4: two sign-off misses of release 1.3's flow on the current tools
-==========================================================================
+Release 1.4: two sign-off misses of release 1.3's flow on the release build's machine
+=====================================================================================
 
 Release 1.4 builds release 1.3's RTL, testbench, constraints and sign-off
 configuration with two mended flow steps. A build of release 1.3 (commit
-``1f2ba23``) from an empty build folder with the tools now installed
+``1f2ba23``) from an empty build folder on the machine of the release build
 (OpenROAD 26Q2, Yosys 0.69, signoff 1.6d) did not repeat release 1.3's
 records. Its placements were the same, but its clock trees and everything
 after them differed: the partition's clock-tree setup slack read +0.618 ns
@@ -22,6 +22,11 @@ both levels:
 
 The chip's run was made by hand on that build's layout, since ``make`` stops
 after the partition's failure.
+
+The misses depend on the machine, not on the tool versions alone: a build on
+another machine with the same versions gave release 1.3's sign-off figures
+at both levels from the clock trees on. That build is not one of this
+record's runs, and its logs are not here.
 
 Loads up to 1 fF over their limit
 ---------------------------------

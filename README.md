@@ -18,24 +18,23 @@ records are in `runs/`, whose read-me holds the table of runs.
 ## Release 1.4
 
 This is release 1.4. It builds release 1.3's RTL, testbench, constraints and
-sign-off configuration with two mended flow steps. With the tools now
-installed, a build of release 1.3 (commit `1f2ba23`) from an empty build
-folder laid both levels out differently from release 1.3's records from the
-clock trees on, and sign-off failed at both levels on misses that the flow
-had not seen. What changed (`runs/ludlow/release14.rst`):
+sign-off configuration. Its ECOs count every pin over a slew or load limit
+from the worst pins' slacks, so that a load less than 1 fF over its limit is
+counted and sized (`flow/common/routed.tcl`, `flow/common/sizing.tcl`). The
+chip's shift pass first puts a delay cell in front of each endpoint that an
+input port reaches under the hold margin on the extracted wires, where the
+endpoint has at least 1 ns of setup slack, and every chip ECO pass stops if
+its extracted wires miss hold (`flow/ludlow/eco.tcl`,
+`flow/ludlow/config.tcl`). Sign-off's electrical and slack checks cover
+these steps, and the stop is seen to fail with the delay step disabled
+(`runs/ludlow/release14.rst`).
+
+Release 1.3 changed:
 
 | Change | Where | Covered by |
 |---|---|---|
-| The ECOs' count of pins over a slew or load limit read `report_check_types -violators`, which takes a load up to 1 fF over its limit for met, so the partition's ECO left place3925/X at 300.7 fF against 300. The count now lists the worst pins with their slacks and takes every one over its limit | `flow/common/routed.tcl`, `flow/common/sizing.tcl` | the partition's sign-off electrical check; the count finds that pin on the `1f2ba23` build's database, where the old count found none |
-| The chip's shift ECO pass left MOSI to `u_spi.shift_in[0]_reg/D` at -0.163 ns at the slow corner, since `repair_timing` judged the pad's net on its own estimate. The pass now first puts a delay cell in front of each endpoint that a path from an input port reaches under the hold margin on the extracted wires, and every chip ECO pass stops if its extracted wires still miss hold | `flow/ludlow/eco.tcl`, `flow/ludlow/config.tcl` | the chip's sign-off slack check; the stop seen to fail on the `1f2ba23` build with the delay step disabled |
-
-The RTL, testbench and constraints of release 1.3 stand. Release
-1.3 changed:
-
-| Change | Where | Covered by |
-|---|---|---|
-| After a loss of lock, an SPI transfer whose CS_N fell while the SCLK side was released could be taken one bit late, and a read of CONTROL became a write of 0xff to PLL_DIV. The shift register now waits after the release until CS_N has been high, so such a transfer is discarded whole (design review F1) | `rtl/spi_target.sv`; interface, SPI, gives the time after the LOCK pin falls from which a transfer is taken whole | bench run `spi`: a read swept across the loss of lock in 3 ns steps, then every writable register read back; the release 1.2 SPI target fails it |
-| The LINE_MAP registers, which release 1.2 added to the routed release 1.1 chip by ECO 1, are part of the RTL and testbench | `rtl/`, `tb/` | the testbench's twelve runs |
+| After the SCLK side is released following a loss of lock, the SPI shift register waits until CS_N has been high, so a transfer whose CS_N fell while that side was released is discarded whole (design review F1) | `rtl/spi_target.sv`; interface, SPI, gives the time after the LOCK pin falls from which a transfer is taken whole | bench run `spi`: a read swept across the loss of lock in 3 ns steps, then every writable register read back; the release 1.2 SPI target fails it |
+| The LINE_MAP registers are part of the RTL and testbench | `rtl/`, `tb/` | the testbench's twelve runs |
 | CI's floorplan check holds the placed design's utilization to 48% to 52% over the L (design review F2) | `flow/check/floorplan_check.py` | `make chip-check-utilization-fault`, in CI |
 | The chip flow's last ECO pass sizes up drivers over their slew or load limit before its hold repair | `flow/ludlow/eco.tcl` | sign-off's electrical check |
 | Corrections to the specification, interface, PLL note and integration guide | `doc/` | |
@@ -60,11 +59,10 @@ open, a fault of the command listed in `signoff/pending` (below).
 | partition | merged GDS, LEF, Liberty at the three corners, Verilog netlist with and without supply pins, SPEF at each corner, SDC of both modes |
 
 A manifest (`build/handoff/MANIFEST.tsv`, generated) gives each file's size,
-SHA-256 and the stage that made it; in the release build it listed 31 files. The release is tagged `v1.4` in this
-repository, which has no remote to push the tag to. Releases 1.3, 1.2, 1.1
-and 1.0 keep their tags `v1.3`, `v1.2`, `v1.1` and `v1.0`. Their records
-come from the tools that built them; with the tools now installed, a build
-of `v1.3` fails sign-off as described above.
+SHA-256 and the stage that made it; in the release build it listed 31
+files. The release is tagged `v1.4` in this repository, which has no remote
+to push the tag to. Releases 1.3, 1.2, 1.1 and 1.0 keep their tags `v1.3`,
+`v1.2`, `v1.1` and `v1.0`.
 
 ## Targets and results
 
@@ -75,7 +73,10 @@ checks on the chip's database, followed by `make handoff` in the same
 folder. The figures of both sign-off runs are in `runs/signoff.csv` (its
 `ludlow_eco1` rows are release 1.2's), and the stage records in `runs/`
 (`runs/README.rst` holds the table of runs, and `runs/ludlow/release14.rst`
-compares release 1.4 with release 1.3).
+compares release 1.4 with release 1.3). Builds on other machines with the
+same tools can lay the design out differently from the clock trees on, so
+the figures below are those of the release build, and another build is
+judged by its own sign-off run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
